@@ -1,0 +1,61 @@
+// Sizes, field layouts and codes shared by the parser cluster.
+package prs_pkg;
+
+  // SIZES
+  localparam int EXTRACTIONS_PER_STATE = 4;
+  localparam int WINDOW_BYTES = 64;
+  localparam int WINDOW_BITS = 8 * WINDOW_BYTES;
+  localparam int SLOTS = 48;
+  localparam int SLOT_BITS = 16;
+  localparam int VECTOR_BITS = SLOTS * SLOT_BITS;
+  localparam int BEAT_BITS = VECTOR_BITS / 2;
+  localparam int PARTITIONS = 6;
+  localparam int PASS_BITS = 544;
+  localparam int MAX_STATES = 16;
+  localparam int MAX_STACK = 8;
+
+  // SCAN CHAINS
+  localparam int PARTITION_SCAN_CHAINS = 24;
+  localparam int TOP_CORE_SCAN_CHAINS = 17;
+  localparam int TOP_BUS_SCAN_CHAINS = 3;
+  localparam int CLUSTER_SCAN_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_BUS_SCAN_CHAINS;
+
+  // TABLE WORDS
+  localparam int TRANSITION_BITS = 128;
+  localparam int ACTION_BITS = 64;
+  localparam int ENTRY_BITS = TRANSITION_BITS + ACTION_BITS;
+  localparam int NEXT_BITS = 11;
+  localparam int KEYS = 3;
+  localparam int COMMAND_BITS = 12;
+
+  localparam logic [1:0] OP_GOTO = 2'd0;
+  localparam logic [1:0] OP_CONTINUE = 2'd1;
+  localparam logic [1:0] OP_END = 2'd2;
+
+  // PARSE STATUS
+  localparam logic [3:0] STATUS_OK = 4'd0;
+  localparam logic [3:0] STATUS_WINDOW = 4'd1;
+  localparam logic [3:0] STATUS_STACK = 4'd2;
+  localparam logic [3:0] STATUS_LIMIT = 4'd3;
+  localparam logic [3:0] STATUS_TABLE = 4'd4;
+
+  // CONFIGURATION
+  localparam logic [3:0] OPCODE_TABLE_WRITE = 4'd1;
+  localparam logic [3:0] OPCODE_TABLE_READ = 4'd2;
+  localparam logic [3:0] OPCODE_REGISTER_WRITE = 4'd3;
+  localparam logic [3:0] OPCODE_REGISTER_READ = 4'd4;
+  localparam logic [3:0] OPCODE_BIST_START = 4'd5;
+
+  localparam logic [3:0] REPLY_OK = 4'd0;
+  localparam logic [3:0] REPLY_OPCODE = 4'd1;
+  localparam logic [3:0] REPLY_PARTITION = 4'd2;
+  localparam logic [3:0] REPLY_LENGTH = 4'd3;
+  localparam logic [3:0] REPLY_BUSY = 4'd4;
+  localparam logic [3:0] REPLY_REGISTER = 4'd5;
+
+  localparam logic [7:0] REGISTER_CONTROL = 8'h00;
+  localparam logic [7:0] REGISTER_START = 8'h01;
+  localparam logic [7:0] REGISTER_BIST = 8'h02;
+  localparam logic [7:0] REGISTER_IDLE = 8'h03;
+
+endpackage
