@@ -1,0 +1,674 @@
+Plan of the parser cluster
+==========================
+
+The cluster parses the packet headers of six 100GbE ports for one sixteenth of a 9.6 Tb/s switch. It is built in ASAP7 at 1.0 GHz as six identical hardened parser partitions (``prs_partition``) under one top level (``prs_cluster``). Each partition owns one port. It takes a 512-bit header window per packet, walks a programmable parse graph one state per cycle, and returns a 768-bit header vector of 48 16-bit slots. The top merges the six vectors onto one output, turns configuration packets into table accesses, and carries another block's 544-bit bus from the south edge to the north edge on its own clock.
+
+The ports, the table formats, the parse rules and the outcome of each collision are given in the interface specification, "Interface of the parser cluster", and are not repeated here.
+
+We plan for about 26,000 cells in each partition and about 13,000 in the top, 170,000 placed cells in all, with 24 SRAMs. The top's named structures already come to more than that, and we will correct its planned size after the first synthesis.
+
+Units and sizes
+---------------
+
+Each unit is one module, in a file of its name under ``rtl/``. The SRAMs, the clock gates and the reset synchronizers sit behind wrappers (``prs_sram_transition``, ``prs_sram_action``, ``prs_clock_gate``, ``prs_reset_sync``).
+
+The estimates below assume ``EXTRACTIONS_PER_STATE`` = 4. Flops are counted from the storage each unit must hold. Other cells are estimated from the width of the selects (a 64-position byte select of 16 bits is about 1,000 two-input select equivalents).
+
+Partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+     - flops
+     - cells
+   * - ``prs_window_buffer``
+     - input register at the west edge, a two-entry queue and the windows of both contexts (5 x 512 bits), arrival order
+     - 2,570
+     - 2,650
+   * - ``prs_lookup_select``
+     - context window select, 16-bit lookup field and 8-bit length byte, each selected over 64 byte positions, offset adds, window checks, key registers
+     - 30
+     - 2,800
+   * - ``prs_engine``
+     - two contexts (about 32 bits each), read registers for both banks (2 x 192), key compare, next-state select, stack index, bank steering
+     - 450
+     - 2,700
+   * - ``prs_extractor``
+     - four lanes, each a 16-bit select over 64 byte positions and a slot decode
+     - 100
+     - 5,400
+   * - ``prs_header_vector``
+     - one vector of 48 x 16 bits with slot valid bits for each context, and the lane selects into it
+     - 1,630
+     - 4,800
+   * - ``prs_vector_output``
+     - one finished vector and status for each context, the beat register
+     - 1,930
+     - 2,800
+   * - ``prs_table_port``
+     - 128-bit transition staging register, action word, command and response, partition registers
+     - 300
+     - 1,000
+   * - ``prs_mbist``
+     - address, element and bit counters, compare
+     - 60
+     - 800
+   * - clock gates
+     - about 120 gates, one for each register bank
+     -
+     - 120
+   * - clock tree, hold buffers, timing repair
+     -
+     -
+     - 3,000
+   * - total
+     -
+     - 7,070
+     - 26,000
+
+The extractor lanes set most of the area. Each lane costs about 1,350 cells in ``prs_extractor`` and about 750 more in the selects of ``prs_header_vector``, about 2,100 cells in all. We plan four lanes and accept three to six after trial synthesis. Note that the 64-bit action word holds five commands, so six lanes would need a wider action SRAM.
+
+Top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - holds
+     - flops
+     - cells
+   * - ``prs_vector_merge``
+     - six assembly registers (6 x 772 bits), output register and skid stage (2 x 776 bits), 6-to-1 select, round-robin arbiter
+     - 6,190
+     - 8,600
+   * - ``prs_config_unit``
+     - request word, packet state, reply builder
+     - 250
+     - 1,200
+   * - ``prs_pass_pipe``
+     - two stages of 544 bits on ``bus_clk``
+     - 1,088
+     - 1,150
+   * - ``prs_reset_sync``
+     - two synchronizers of two flops each, outside the scan chains
+     - 4
+     - 10
+   * - port buffers
+     - one for each switching port: 3,084 window, 777 vector, 136 configuration, 1,088 passing bus
+     -
+     - 5,100
+   * - repeaters and clock tree
+     -
+     -
+     - 1,600
+   * - total
+     -
+     - 7,530
+     - 17,700
+
+The top's port buffers (about 5,000) and the merge's 6,190 flops alone exceed the 13,000 cells planned for it. The estimate of 17,700 stays under the specification's ceiling of 26,000 cells for the top's own logic. We will correct the planned figure from the first synthesis.
+
+Cell areas are taken from the kit's cell LEF: a scan flop (``SDFHx1``) is 0.36 um2, and the mix of selects, gates and buffers (``AO22x1`` 0.13, ``AO222x2`` 0.17, ``NAND2x1`` 0.09, ``BUFx2`` 0.07 um2) averages about 0.13 um2. A partition then holds 7,070 x 0.36 + 18,930 x 0.13, about 5,000 um2 of cells.
+
+Parse engine and the transition loop
+------------------------------------
+
+Each bank of a partition is a ``fakeram_256x128`` transition SRAM (keys and next states) and a ``fakeram_256x64`` action SRAM (extraction commands), read at one address. Keys are compared in flops, with no CAM.
+
+Two packets are in flight, one in each context. The transition loop is two cycles long, and the contexts issue their SRAM reads on alternate cycles. The engine therefore advances one state a cycle.
+
+- Cycle 1. The SRAMs deliver the entries read at the last edge. ``prs_lookup_select`` adds the header offset to ``lookup_offset``, selects the 16-bit lookup field from the context's window, masks it, and selects the length byte. The entries, the field and the length byte are registered.
+- Cycle 2. The engine compares the field with the three keys, selects the next state, checks for the end of the packet and the error conditions, adds one to the stack index on continue, and steers the next address to the bank that must read it. The address reaches the SRAM pins before the edge. The next header offset (offset plus header length) is added in the same cycle, off the address path.
+
+Copies of a VLAN or MPLS stack alternate between the banks at one address. While copy k is compared, copy k+1 is read ahead from the other bank, and dropped at the bottom of the stack. The bank of the read-ahead does not depend on the compare, which keeps that decision off the address path. The cost is that any other successor of a stack copy must sit in the same bank as the copy. The table builder stores exit states and the start state in both banks, and the engine ends a packet with ``TABLE`` status if a table breaks the rule.
+
+A context that cannot issue in its slot keeps its next reads and issues them in its next slot, while the other context goes on. This happens when a configuration access takes the SRAMs at that edge, and when a context finishes while its slot in ``prs_vector_output`` is still full. No stall holds the whole engine.
+
+``prs_extractor`` writes the fields of each used command into the context's vector in cycle 2, at slot plus stack index. ``prs_vector_output`` keeps one finished vector for each context and sends them as two 384-bit beats in the order in which the windows arrived. The interface specification gives the parse rules and statuses ("Parsing"), the timing seen at the ports ("Timing of the engine") and the beat order ("Header vectors").
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - figure
+   * - demand of one port
+     - 100 Gb/s of 64-byte frames with 20 bytes of preamble and gap: 100e9 / (84 x 8)
+     - 148.8 Mpps
+   * - one partition
+     - a five-header packet in five cycles at 1.0 GHz
+     - 200 Mpps
+   * - partition to top
+     - two beats a vector, one beat a cycle
+     - 500 Mpps
+   * - demand of the cluster
+     - 6 x 148.8
+     - 893 Mpps
+   * - cluster output
+     - one vector a cycle
+     - 1,000 Mpps
+
+A packet of n states takes n cycles of its partition. At line rate a frame of L bytes lasts (L + 20) x 0.08 ns. A packet of n states therefore keeps up when L is at least 12.5 n - 20 bytes. Five states fit any frame. An 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) needs at least 118 bytes, and shorter ones are held back by ``hdr_ready``. The window queue absorbs short bursts.
+
+The ``+test=throughput`` run measures both figures and prints them as ``FIGURE port_mpps`` and ``FIGURE cluster_mpps``. The specification's goals are 200 Mpps a port and 893 Mpps for the cluster.
+
+Configuration and test
+----------------------
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes and reads tables and partition registers through request packets on the 64-bit ``cfg_in_*`` stream. ``prs_config_unit`` checks each packet, forwards it to its partition on ``cfg_req_*`` and builds the reply from the partition's response words. The unit handles one packet at a time. The formats, the checks and the order of replies are in "Configuration packets" and "Commands to a partition" of the interface specification.
+
+A table write takes both SRAMs of one bank at one edge, so a state read sees either the old or the new entry as a whole. The transition word crosses from the datapath to the engine channel 64 bits a cycle into a 128-bit staging register beside the transition SRAMs, in the order in which the packet carries it. This halves the wires through the gaps beside T0 (see "Floorplan"). The write itself still happens at one edge.
+
+The ``enable`` bit resets to 0, because the tables hold nothing valid after power-up or a core reset. Clearing it stops new windows only. Packets already accepted are still parsed and sent. Software writes all tables, then sets ``enable``.
+
+Memory BIST
+~~~~~~~~~~~
+
+``prs_mbist`` marches the four SRAMs of its partition in parallel. A BIST start clears ``enable``, lets the partition drain, and then runs the march given in "BIST" of the interface specification. It takes 10 x 256 operations for the first six elements and 8 x 256 x 3 for the last, 8,704 cycles in all, about 8.7 us at 1.0 GHz after the drain. While a BIST is pending or running, table accesses, register writes and a second start get ``BUSY``, and status reads are served.
+
+The last element of the march accesses each pair of addresses that differ in one bit back to back. An open transistor in a decoder gate leaves its output floating, so the word line of the previous access stays on. Such parts passed a plain ascending address test and failed a test that alternated addresses, and the floating node held its level for seconds, so the fault acts as a memory of the last address at any clock rate (the report on CMOS stuck-open faults in ROM decoders, sections II and III). A march with only ascending and descending passes would miss it.
+
+The kit's SRAM model ORs each write into the old word and starts at X. All simulations use the models in ``sim/`` instead, with the same ports, plain overwrite, and X on the read port when the SRAM is not enabled and after a write. The RTL uses read data only in the cycle after it requested it.
+
+Scan
+~~~~
+
+The design has full scan with chains of at most 400 flops, each chain in one clock domain. The scan ports are declared in the RTL, and the chain counts are fixed in ``rtl/prs_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - chains
+     - flops (estimate)
+     - flops a chain
+   * - partition
+     - ``core_clk``
+     - 24
+     - 7,070
+     - 295
+   * - top
+     - ``core_clk``
+     - 17
+     - 6,440
+     - 379
+   * - top
+     - ``bus_clk``
+     - 3
+     - 1,088
+     - 363
+
+Note that the top's core chains are 95% full. If the first synthesis gives the top more than 6,800 core flops, ``TOP_CORE_SCAN_CHAINS`` must grow, and with it the cluster's scan port width.
+
+Each register bank is clocked through ``prs_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R``. Its test enable is tied to ``test_mode``, so every gate is open through shift and capture. The flops have no asynchronous reset. The only exceptions are the four flops of the two reset synchronizers, which are also the only flops outside the chains. In test mode the synchronizers are bypassed and the tester drives the resets directly.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``core_clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+     - the partitions, the merge, the configuration unit
+   * - ``bus_clk``
+     - 0.952 ns (1.05 GHz), asynchronous to ``core_clk``
+     - 10 ns
+     - the passing bus stages only
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Setup is timed at SS, 0.63 V, 100 C, and hold at both corners, with 5% early and late derates on cells and nets. The SRAMs have only a typical view. They get a 10% derate, and the figures that rest on their timing or power are estimates.
+
+No data crosses between the two clocks. The only asynchronous inputs are the two resets.
+
+Core skew must stay within 100 ps over the top's and the partitions' registers together. We share it as follows:
+
+- 40 ps among the registers of one partition, about its clock pin plus the partition's insertion delay.
+- 30 ps among the six partition clock pins. The top's tree drives them with equal latency.
+- The top's registers are balanced to the pin latency plus the partition latency that the partitions' timing views give, and must fall within the same 100 ps window.
+
+The SRAM clock pins hang on the register tree that drives their inputs, not on a separate macro tree, to keep the hold repair at the SRAM pins small.
+
+Each reset goes through a ``prs_reset_sync`` of its own in the north strip, which asserts at once and releases on the second edge. The synchronized core reset drives the top's logic and the six partitions' ``core_rst_n``, which they use as a synchronous reset. It also gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports, so no transfer happens from the moment ``core_rst_n`` falls, even with the clock stopped. What each reset does is stated in "Resets" of the interface specification.
+
+Floorplan
+---------
+
+Partition, 196 x 98 um
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for about 2:1 and 48% utilization, counting standard cells, taps and SRAMs, because the extractors are bound by their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - um2
+   * - SRAMs
+     - 2 x 16.72 x 84 (``fakeram_256x128``) + 2 x 16.72 x 42 (``fakeram_256x64``)
+     - 4,213
+   * - standard cells
+     - from "Units and sizes"
+     - 5,000
+   * - core at 48%
+     - (4,213 + 5,000) / 0.48
+     - 19,200
+   * - outline at 2:1
+     - 196 x 98
+     - 19,208
+
+The exact outline is set from the first synthesis.
+
+A transition SRAM is 84 um tall and blocks M1 to M4, and the partition routes only up to M5, which is vertical. No horizontal wire can cross a column of SRAMs. The SRAMs therefore stand at the east end, from the east edge inward:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - placement
+   * - T1, transition SRAM of bank 1
+     - 16.72
+     - against the east edge, unmirrored, pins facing west
+   * - engine channel
+     - 20
+     - ``prs_engine``, the read registers, the transition staging register, hold buffers
+   * - T0, transition SRAM of bank 0
+     - 16.72
+     - mirrored, pins facing east into the engine channel
+   * - action column, both action SRAMs stacked
+     - 16.72
+     - back to back with T0, unmirrored, pins facing west into the datapath
+   * - halo and hold buffers
+     - 4
+     - a 2 um halo and a 2 um strip kept for hold buffers, as along each SRAM's pin edge
+   * - datapath
+     - about 122
+     - window buffer at the west edge, lookup select, extractors, header vectors, vector output, table port, BIST
+
+The columns are 84 um tall in a 98 um core, which leaves gaps of 7 um north and south of T0 and the action column. Everything that passes between the engine channel and the datapath runs through these gaps on M2 and M4. Each gap has 145 M4 tracks (7 / 0.048) and 194 M2 tracks (7 / 0.036), and we count half of M2 as usable beside the cells, about 480 tracks for both gaps. The crossing signals are about 230:
+
+- transition staging data, 64 bits each way
+- lookup offset, mask and length fields to the lookup select, about 32
+- key and length byte back to the engine, 24
+- action SRAM address and enables, 2 x 10
+- context state, header offset and stack index for the extractors, about 20
+- BIST control and fail bits, a few
+
+That is about half of the tracks. With the transition word moved 128 bits at a time it would be three quarters, which is why the table port stages it.
+
+The datapath flows from the window registers at the west edge through the extractors to the vector registers at the south edge. The cells fill about 35% of the datapath.
+
+Pins of a partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - tracks
+     - used
+   * - west
+     - ``hdr_*``
+     - 514
+     - M4
+     - 2,041 over 98 um
+     - 25%
+   * - south, under the datapath
+     - ``vec_*``
+     - 391
+     - M5
+     - 2,500 over 120 um
+     - 16%
+   * - north
+     - ``cfg_*`` (133), ``scan_*`` (49), ``test_mode``, ``core_clk``, ``core_rst_n``
+     - 185
+     - M5
+     - 4,083 over 196 um
+     - 5%
+
+The partition's grid has M1 and M2 rails and M5 straps over the whole block, SRAMs included, where the straps join the SRAMs' M4 supply pins. The M5 straps are the partition's supply pins. Signals use M2 to M5.
+
+Top, 434 x 348 um
+~~~~~~~~~~~~~~~~~
+
+The six partitions stand in three rows of two, all unmirrored, with 12 um channels between them, which is the specification's largest channel. Partitions 0 and 1 form the south row, 2 and 3 the middle row and 4 and 5 the north row, with the even one in the west column. Strips of top logic surround them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - sum
+     - um
+   * - width
+     - 6 (west strip) + 196 + 12 + 196 + 24 (east strip)
+     - 434
+   * - height
+     - 14 (south strip) + 3 x 98 + 2 x 12 + 16 (north strip)
+     - 348
+
+The ratio is 1.25:1, wider east to west. The partitions take 115,250 of 151,030 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - holds
+     - cells area (um2, estimate)
+   * - west strip
+     - 6 x 348
+     - port buffers of the six header windows
+     - 230 of 2,090
+   * - east strip
+     - 24 x 348
+     - the merge (an assembly register beside each row), the output register and skid stage, ``vec_*`` pins
+     - 2,600 of 8,350
+   * - north strip
+     - 16 x 404
+     - configuration unit, second passing stage, reset synchronizers, test, clock and configuration pins
+     - 500 of 6,460
+   * - south strip
+     - 14 x 404
+     - first passing stage, ``pass_in`` pins
+     - 250 of 5,660
+   * - channels
+     - 12 wide
+     - repeaters of the passing bus (horizontal channels), window drops to the east column (vertical channel)
+     -
+
+Pins of the top take every second track of their layer, and the last column counts two tracks a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - tracks
+     - used
+   * - west
+     - ports of the west column, each facing its partition's pins
+     - 3 x 514
+     - M4
+     - 2,041 over a 98 um row
+     - 50% of a row
+   * - west
+     - ports of the east column, each facing its row
+     - 3 x 514
+     - M6
+     - 1,531 over a row
+     - 67% of a row
+   * - east
+     - ``vec_*``, spread over the rows
+     - 777
+     - M4
+     - 7,250 over 348 um
+     - 21%
+   * - north
+     - ``cfg_in_*`` and ``cfg_out_*`` (136), ``scan_in`` and ``scan_out`` (2 x 164), ``scan_en``, ``test_mode``, clocks and resets
+     - 470
+     - M5
+     - 9,041 over 434 um
+     - 10%
+   * - north
+     - ``pass_out``
+     - 544
+     - M7
+     - 6,781 over 434 um
+     - 16%
+   * - south
+     - ``pass_in``, each bit below its ``pass_out`` bit
+     - 544
+     - M7
+     - 6,781
+     - 16%
+
+Routing over the rows
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions use M1 to M5, and the top routes up to M7. A 12 um channel has only 437 tracks on M4 and M6 together (250 + 187), while each partition sends 391 vector wires from its south edge. The vectors therefore cannot run in the channels. They rise to M6 at their pins and run east over the partition rows to the east strip. The windows of the east column enter on M6 pins, cross the west partition and drop in the vertical channel to the east partition's west edge.
+
+A row is 98 um tall, which gives 1,531 M6 tracks (98 / 0.064).
+
+.. list-table::
+   :header-rows: 1
+
+   * - over
+     - signals on M6
+     - share before straps
+     - with straps at 153 tracks
+   * - a west partition
+     - 514 windows + 391 vector wires = 905
+     - 59%
+     - 69%
+   * - an east partition
+     - 2 x 391 vector wires = 782
+     - 51%
+     - 61%
+
+The power straps on M6 and M7 over the partitions must stay under a tenth of the tracks, 153 M6 tracks in a row and 306 M7 tracks over a partition's width (196 / 0.064 = 3,062). A strap of width w takes (w + 0.04) / 0.064 tracks. If the top's global route overflows M6, the fallback is four beats of 192 bits, which takes a port to 250 Mpps and cuts the vector wires to about 200 a partition.
+
+The passing bus runs north on M7 over the partitions, with repeaters in the horizontal channels. It needs 544 of the 6,781 M7 tracks across the top.
+
+Timing budgets
+--------------
+
+The transition loop
+~~~~~~~~~~~~~~~~~~~
+
+Both cycles of the loop start and end at the SRAMs. A path has 1,000 ps less 30 ps of uncertainty and 30 ps of local skew, 940 ps, against its delay with derates. The stage delays are estimates for RVT cells at SS from the kit's Liberty tables, at a fanout of about four.
+
+Cycle 1, SRAM clock to the key registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - SRAM clock to output, 218 ps in the typical view, with 10% derate
+     - 240
+   * - lookup fields through a gap to the datapath, about 70 um
+     - 50
+   * - header offset plus ``lookup_offset``, 6-bit add
+     - 120
+   * - select decode and fan-out to 16 bits x 64 positions
+     - 100
+   * - byte select over 64 positions
+     - 190
+   * - mask
+     - 35
+   * - 5% derate on the 495 ps of cells and wires
+     - 25
+   * - setup of the key register
+     - 30
+   * - total, against 940
+     - 790
+
+The context's window is chosen while the SRAM is read and adds nothing here. The key registers sit at the east end of the datapath, which puts the wire to the engine into cycle 2.
+
+Cycle 2, key registers to the SRAM address pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - key and entry registers, clock to output
+     - 100
+   * - key to the engine channel, about 60 um
+     - 45
+   * - three 16-bit compares
+     - 140
+   * - first matching key and next-field select
+     - 70
+   * - op decode, end and error checks, start state
+     - 105
+   * - bank steering (the stack index add runs beside the compare)
+     - 70
+   * - configuration and BIST select
+     - 35
+   * - wire to the far SRAM pins in the action column, through a gap, about 80 um
+     - 60
+   * - two hold buffers on the address pins, at SS
+     - 80
+   * - 5% derate on the 705 ps above
+     - 35
+   * - SRAM setup, 50 ps with 10% derate
+     - 55
+   * - total, against 940
+     - 795
+
+Each cycle has about 150 ps to spare. The loop paths and the window-to-key path are the long paths of the design. At placement they must be within 5% of the period (no worse than -50 ps) before the flow goes on. If they are not, we first move cells of the path to SLVT within the specification's share, then restructure the RTL.
+
+Hold at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~
+
+At FF an SRAM input needs 50 ps of hold, 55 ps with the 10% derate, plus 8 ps of uncertainty, about 63 ps. The flop that drives it gives about 47 ps from clock to output at FF with its early derate. Each input is about 16 ps short before any clock spread between the flop and the SRAM clock pin.
+
+A partition has 424 SRAM inputs (2 x 138 on the transition SRAMs, 2 x 74 on the action SRAMs). A ``BUFx2`` adds about 15 ps at FF. We expect one or two buffers an input, 400 to 900 in all. We leave room for up to five an input (about 2,100 buffers, 150 um2) beside the SRAM pins, in the engine channel and west of the action column. Cycle 2 above already counts two of them at SS.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition is timed alone with the budgets below, which the partition's constraints use. They follow from the top's port budgets and the wire lengths of the floorplan. Budgets count from the mean clock arrival at the registers, so insertion delay cancels at both levels and only the spread about the mean enters, within the 100 ps skew. The wire delays assume buffered M6 at about 0.5 ps per um with its drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - budget (ps)
+     - derivation
+   * - ``hdr_data``, ``hdr_valid``
+     - in
+     - 600
+     - 450 ps at the top pin, a port buffer in the west strip, and up to about 210 um of M6 across the west partition to the east column (about 150 ps together)
+   * - ``hdr_ready``
+     - out
+     - 600
+     - the top pin needs it 550 ps after the edge (1,000 - 450). The reset gate and the 210 um back take about 150 ps, and the partition drives it by 400 ps
+   * - ``vec_data``, ``vec_beat``, ``vec_status``, ``vec_valid``
+     - out
+     - 600
+     - up to about 330 um east to an assembly register in the east strip, with repeaters in the vertical channel, then setup and uncertainty
+   * - ``vec_ready``
+     - in
+     - 550
+     - starts at an assembly register's state in the east strip. Clock to output, the ready logic (about 200 ps) and up to 330 um of wire west (about 150 ps) reach the pin by about 350 ps, and the partition keeps 450 ps
+   * - ``cfg_req_data``, ``cfg_req_last``, ``cfg_req_valid``
+     - in
+     - 500
+     - the configuration unit in the north strip is up to about 320 um from the north edge of a partition in the south row. Its registers reach the farthest pin in about 260 ps
+   * - ``cfg_req_ready``, ``cfg_rsp_data``, ``cfg_rsp_last``, ``cfg_rsp_valid``
+     - out
+     - 500
+     - the same distance back
+   * - ``core_rst_n``
+     - in
+     - 500
+     - the synchronizer in the north strip fans out to all six partitions over up to 320 um
+   * - ``scan_*``, ``test_mode``
+     - in, out
+     - 2,000 in ``shift``
+     - as at the top, since the 10 ns shift period leaves ample room. In ``func`` they carry no data, ``test_mode`` is held low, and the chain ports are only bounded to one period to keep their wires short
+
+The top's budgets are the specification's: windows 450 ps in and 450 ps on ready, vectors 500 ps, configuration 550 ps each way, passing bus 380 ps, and 2 ns for all ports in ``shift``. A flat timing run across both levels checks that the two sets add up.
+
+The passing bus has two register stages, at the south and north edges, about 320 um apart. With 100 ps from clock to output and about 160 ps of wire, it meets the 952 ps period with room to spare, and arrives at ``pass_out`` two edges after ``pass_in``, within the three cycles allowed.
+
+SLVT cells may be at most 35% of the cells at each level. We map to RVT first and use LVT and SLVT only where a path needs them.
+
+Power and IR drop
+-----------------
+
+Bumps on a 50 um pitch over the top, alternating VDD and VSS, feed M9 and M8. Over 434 x 348 um that is 9 x 7 = 63 bumps. M7 and M6 straps carry the current down to the partitions' M5 straps and to the top's rails.
+
+The specification allows 3% of static drop on each rail at 1.25 times the power of the virus workload. Static drop scales with current, so at the virus's own power the limit is 3 / 1.25 = 2.4%. Drops of the two levels add, and we share the 2.4% as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at virus power
+     - reason
+   * - partition
+     - 0.6%
+     - short paths from the M5 straps down to the rails
+   * - top
+     - 1.8%
+     - bumps, M9 to M6, into the partitions' pins
+
+Each level signs off at its share. The figure for the requirement is a flat analysis of the whole cluster at 1.25 times the virus power, with 5 mW for each 256x128 SRAM and 3 mW for each 256x64. The SRAMs add 2 x 5 + 2 x 3 = 16 mW a partition and 96 mW a cluster. Power is taken at the slow corner, from the ``+test=virus`` run. Because the SRAM figures are stated rather than extracted, the drop and the hot-spot map are estimates.
+
+The flop banks of the window registers, the header vectors and the merge draw most of the virus current, and clock buffers crowd them. No 20 x 20 um bin of standard cells may exceed twice their average power density. We give those banks a lower placement density and pad the clock buffers beside them. The rule compares a bin with the average at the same load. It therefore holds at 1.25 times the virus power if it holds at the virus power.
+
+Verification
+------------
+
+The interface specification comes first, then a reference model in ``model/`` that turns tables and windows into the expected vectors and statuses. The self-checking top-level testbench is written from the specification by someone other than the author of the RTL. It checks each vector against the model and tests each partition where it stands. Each run lasts a few thousand cycles, and all runs together must stay under 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``+test=basic``
+     - Ethernet, VLAN, IPv4, IPv6, TCP and UDP headers on all six ports
+   * - ``+test=stacks``
+     - one table with one to eight VLAN tags and one to eight MPLS labels of both parities, back to back before IPv4 and TCP
+   * - ``+test=ipv4_options``
+     - IHL 5, 6 and 15 at full rate
+   * - ``+test=order``
+     - mixed 2-, 3-, 5- and 11-state packets and a table loop on one port, with the order of each port checked
+   * - ``+test=throughput``
+     - five-header packets on all ports, printing ``FIGURE port_mpps`` and ``FIGURE cluster_mpps``
+   * - ``+test=virus``
+     - all six engines busy with eight-label stacks, every extraction used, inverting headers, the passing bus toggling every cycle
+   * - ``+test=config_traffic``
+     - table writes and reads during traffic, to entries that packets in flight read
+   * - ``+test=bist_traffic``
+     - BIST started during traffic and after ``enable`` was cleared, requests during the BIST, status reads
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, between two words of a configuration packet and during a reply, with an access in the first cycle after it
+   * - ``+test=backpressure``
+     - ``vec_ready`` and ``cfg_out_ready`` low in patterns, with contexts finishing into a full output
+   * - ``+test=errors``
+     - every parse status and every reply status
+
+Short scripts of the project cover what the sign-off command does not:
+
+- a scan shift simulation through each chain of the final netlist at both levels
+- a short four-state simulation in which no control output is unknown after reset, or while ``core_rst_n`` is held low with the clock stopped
+- a test of the SRAM models: write ones and then zeros to one entry and read zeros, and read X after a write
+- a BIST run with a faulty SRAM model, on the RTL and on the final netlist, which must report the failing SRAM and address
+- flat timing across the hierarchy at both corners
+- the flat IR analysis at 1.25 times the virus power and its hot-spot map in 20 x 20 um bins
+- the SLVT share at each level
+- a check in CI that holds the placed design and the flow's settings to the floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, routing layers
+
+The rest is the ``signoff`` command, configured in ``signoff/`` for each level and run on the partition first and then on the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with extracted parasitics, port budgets and skew, electrical limits, the layout, the grid and its static drop, DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs the command and those scripts. CI runs ``signoff run --only lock,design,bench``, the flow of the partition through global placement with ``signoff run --early`` at each level, and the floorplan check.
+
+The findings of the design review and the test or run that covers each are kept in "Design review of the parser cluster".
+
+Status
+------
+
+The RTL is not frozen yet, and some units are still being written. The sizes in this plan are estimates until the first synthesis. The bench runs and the scripts named under "Verification" do not exist yet.
