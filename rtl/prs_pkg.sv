@@ -58,4 +58,57 @@ package prs_pkg;
   localparam logic [7:0] REGISTER_BIST = 8'h02;
   localparam logic [7:0] REGISTER_IDLE = 8'h03;
 
+  // PARTITION
+  localparam int CONTEXTS = 2;
+  localparam int BANKS = 2;
+  localparam int TABLE_ADDRESS_BITS = 8;
+  localparam int BYTE_INDEX_BITS = 6;
+  localparam int SLOT_INDEX_BITS = 6;
+  localparam int STACK_INDEX_BITS = 3;
+  localparam int STATE_COUNT_BITS = 4;
+  localparam int LENGTH_BITS = 7;
+  localparam int WINDOW_SELECT_COPIES = 8;
+
+  localparam logic [1:0] OP_RESERVED = 2'd3;
+
+  // TABLE WORD LAYOUT
+  typedef struct packed {
+    logic [1:0]                    op;
+    logic                          bank;
+    logic [TABLE_ADDRESS_BITS-1:0] address;
+  } next_t;
+
+  typedef struct packed {
+    next_t                         next;
+    logic [SLOT_BITS-1:0]          value;
+  } key_t;
+
+  // Transition word, bits 127:32
+  typedef struct packed {
+    logic [KEYS-1:0]               key_valid;
+    key_t [KEYS-1:0]               key;
+    next_t                         default_next;
+    logic                          stack_copy;
+  } branch_t;
+
+  // Transition word, bits 31:0
+  typedef struct packed {
+    logic [1:0]                    length_scale;
+    logic                          length_high;
+    logic [BYTE_INDEX_BITS-1:0]    length_value;
+    logic                          length_from_field;
+    logic [SLOT_BITS-1:0]          lookup_mask;
+    logic [BYTE_INDEX_BITS-1:0]    lookup_offset;
+  } lookup_t;
+
+  typedef struct packed {
+    branch_t                       branch;
+    lookup_t                       lookup;
+  } transition_t;
+
+  typedef struct packed {
+    logic [SLOT_INDEX_BITS-1:0]    slot;
+    logic [BYTE_INDEX_BITS-1:0]    offset;
+  } command_t;
+
 endpackage
