@@ -475,7 +475,7 @@ A BIST start command clears ``enable`` and sets ``busy``. The partition accepts 
 6. ascending: read 0
 7. for each address bit ``j`` from 0 to 7, for each address ``a`` ascending: write 1 at ``a``, read 0 at ``a`` with bit ``j`` inverted, write 0 at ``a``
 
-The last element finds a decoder gate that holds the previous word line, because each pair of addresses that differ in one bit is accessed back to back. The first read whose word differs from the expected one sets ``fail`` and records its address and SRAM (0 transition bank 0, 1 action bank 0, 2 transition bank 1, 3 action bank 1, the lowest if several differ). At the end ``done`` is set, ``busy`` cleared, and the tables hold zeros. ``enable`` stays 0 until software has written the tables and sets it.
+The last element finds a decoder gate that holds the previous word line, because each pair of addresses that differ in one bit is accessed back to back. The first read whose word differs from the expected one sets ``fail`` and records its address and SRAM (0 transition bank 0, 1 action bank 0, 2 transition bank 1, 3 action bank 1, the lowest if several differ). A BIST start clears ``done``, ``fail`` and the recorded SRAM and address. At the end ``done`` is set, ``busy`` cleared, and the tables hold zeros. ``enable`` stays 0 until software has written the tables and sets it.
 
 From the BIST start to the end of the march, table reads and writes, register writes and a second BIST start to that partition get ``BUSY`` and change nothing. Register reads are served. The reply to a BIST start is sent when the command is accepted, not at its end, so software polls ``BIST``.
 
