@@ -1,0 +1,68 @@
+# FLOORPLAN
+# The first synthesis gave 3,340 um2 of cells, and scan flops add 490. With 4,213 um2 of
+# SRAMs, 63 of taps and about 130 from placement, 8,230 um2 fill 47% of the core below.
+# The height keeps gaps of about 7 um beside the SRAM columns, because some 230 signals
+# pass through them between the engine channel and the datapath, so the outline is 1.85:1
+# rather than 2:1.
+set core_margin 0.27
+set core_rows 361
+set core_sites 3330
+
+# SRAM COLUMNS
+# Columns from the east edge inward: T1 against the edge with its pins to the west, the
+# engine channel, T0 mirrored with its pins to the east, and the action SRAMs stacked with
+# their pins to the west. Each bank's pair is told apart by instance name, bank 0 first.
+set transition_master fakeram_256x128
+set action_master fakeram_256x64
+set engine_channel 20.0
+set sram_gap_south 6.75
+set macro_halo {2.0 1.08}
+set hold_buffer_strip 2.0
+
+# SCAN
+set package_file [open rtl/prs_pkg.sv]
+regexp {PARTITION_SCAN_CHAINS\s*=\s*([0-9]+)} [read $package_file] -> scan_chain_count
+close $package_file
+set scan_chain_limit 400
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# PINS
+# Spans are {first last} in um along the edge, west to east or south to north. Half the scan
+# chains have their pins at each end of the north edge.
+set scan_pins_west {}
+set scan_pins_east {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {$chain < $scan_chain_count / 2} {
+    lappend scan_pins_west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend scan_pins_east "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set pin_groups [list \
+  windows     left   M4 {1.0 97.0}    {hdr_data[*] hdr_valid hdr_ready} \
+  vectors     bottom M5 {2.0 104.0}   {vec_data[*] vec_beat vec_status[*] vec_valid vec_ready} \
+  scan_west   top    M5 {2.0 56.0}    $scan_pins_west \
+  requests    top    M5 {60.0 92.0}   {cfg_req_data[*] cfg_req_last cfg_req_valid cfg_req_ready} \
+  control     top    M5 {94.0 100.0}  {test_mode scan_en core_rst_n core_clk} \
+  responses   top    M5 {102.0 134.0} {cfg_rsp_data[*] cfg_rsp_last cfg_rsp_valid} \
+  scan_east   top    M5 {138.0 178.0} $scan_pins_east \
+]
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# POWER GRID
+# Rails on M1 and M2 along the rows, and M5 straps over the whole block that are also its
+# supply pins. VDD and VSS straps alternate at half the pitch.
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 2.88
+set strap_offset 0.72
+
+# PLACEMENT
+# Over six seeds, a target density of 0.50 placed as fast as 0.58 and spreads the datapath
+# more for its wires. At 0.45 the engine's loop paths grew long.
+set place_density 0.50
