@@ -1,0 +1,12 @@
+# SYNTHESIS
+# Threshold flavors open to synthesis. SLVT is added only where LVT and RVT
+# miss the clock, because the specification caps it at 35% of the cells.
+SYNTH_VT ?= RVT LVT
+SYNTH_THREADS = 4
+SYNTH = gatesyn tools/synth.tcl $(LEVEL) build/$(LEVEL)/synth '$(SYNTH_VT)' $(SYNTH_THREADS)
+
+# PLACE AND ROUTE
+PNR = laypnr -exit -no_splash
+
+# EQUIVALENCE
+EQUIV = tools/equiv.sh
