@@ -12,10 +12,9 @@ module prs_extractor
   output logic                                        check_beyond,
 
   // LANES, BESIDE THE KEY COMPARE
-  input  logic [CONTEXTS-1:0][WINDOW_BITS-1:0]        window,
-  input  logic [WINDOW_SELECT_COPIES-1:0]                    context_select,
+  input  logic [WINDOW_BITS-1:0]                      window,
+  input  logic                                        context_id,
   input  command_t [EXTRACTIONS_PER_STATE-1:0]        command,
-  input  logic [BYTE_INDEX_BITS-1:0]                  header_offset,
   input  logic [STACK_INDEX_BITS-1:0]                 stack_index,
   input  logic                                        enable,
   input  logic                                        first,
@@ -29,6 +28,7 @@ module prs_extractor
 
   localparam int LANES = EXTRACTIONS_PER_STATE;
 
+  logic [BYTE_INDEX_BITS-1:0]                   last_offset;
   logic [LANES-1:0]                             command_beyond;
   logic [WINDOW_BYTES-1:0][7:0]                 header_byte;
   logic [WINDOW_BYTES-1:0][SLOT_BITS-1:0]       field_at;
@@ -41,29 +41,26 @@ module prs_extractor
 
   // WINDOW CHECK
   // Every used command is checked, also one whose slot plus the stack index
-  // falls past the vector.
+  // falls past the vector. The second byte of a field at offset p lies past
+  // byte 63 when p is at or above 63 minus the header offset, which is the
+  // header offset inverted.
+  assign last_offset = ~check_offset;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [BYTE_INDEX_BITS:0] position;
-      position = {1'b0, check_offset} + {1'b0, check_command[l].offset};
       command_beyond[l] = (check_command[l].slot < SLOT_INDEX_BITS'(SLOTS))
-                          && (check_past_window || (position > (BYTE_INDEX_BITS + 1)'(WINDOW_BYTES - 2)));
+                          && (check_past_window || (check_command[l].offset >= last_offset));
     end
   end
 
   assign check_beyond = |command_beyond;
 
-  // CONTEXT WINDOW
-  // Each copy of the context select drives one part of the window.
-  always_comb begin
-    for (int b = 0; b < WINDOW_BYTES; b++) begin
-      header_byte[b] = window[context_select[b * WINDOW_SELECT_COPIES / WINDOW_BYTES]][8*b +: 8];
-    end
-  end
-
   // FIELD CANDIDATES
+  // The window starts at the header, so the command offsets select directly.
   // The field at byte 63 is always beyond the window, so its low byte is
   // left at zero.
+  assign header_byte = window;
+
   always_comb begin
     for (int p = 0; p < WINDOW_BYTES - 1; p++) begin
       field_at[p] = {header_byte[p], header_byte[p+1]};
@@ -74,13 +71,11 @@ module prs_extractor
   // LANES
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [BYTE_INDEX_BITS-1:0] position;
-      logic [SLOT_INDEX_BITS:0]   target;
-      position = header_offset + command[l].offset;
+      logic [SLOT_INDEX_BITS:0] target;
       target = {1'b0, command[l].slot} + {{(SLOT_INDEX_BITS + 1 - STACK_INDEX_BITS){1'b0}}, stack_index};
       lane_valid_next[l] = enable && (target < (SLOT_INDEX_BITS + 1)'(SLOTS));
       lane_slot_next[l] = target[SLOT_INDEX_BITS-1:0];
-      lane_data_next[l] = field_at[position];
+      lane_data_next[l] = field_at[command[l].offset];
     end
   end
 
@@ -97,7 +92,7 @@ module prs_extractor
   always_ff @(posedge clk) begin
     lane_slot <= lane_slot_next;
     lane_data <= lane_data_next;
-    write_context <= context_select[0];
+    write_context <= context_id;
   end
 
   // SLOT DECODE

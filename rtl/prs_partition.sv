@@ -42,26 +42,31 @@ module prs_partition
   logic                                            output_empty;
 
   logic                                            window_available;
-  logic                                            start;
-  logic                                            start_context;
-  logic [CONTEXTS-1:0][WINDOW_BITS-1:0]            context_window;
+  logic                                            started;
+  logic [WINDOW_SELECT_COPIES-1:0]                 fetch_context;
+  logic [WINDOW_SELECT_COPIES-1:0]                 compare_context;
+  logic                                            window_shift;
+  logic [LENGTH_BITS-1:0]                          header_length;
+  logic [WINDOW_BITS-1:0]                          fetch_window;
+  logic [WINDOW_BITS-1:0]                          compare_window;
   logic                                            order_valid;
   logic                                            order_context;
   logic                                            order_pop;
 
-  lookup_t                                         lookup;
-  logic [WINDOW_SELECT_COPIES-1:0]                        fetch_context;
+  logic [BYTE_INDEX_BITS-1:0]                      lookup_offset;
+  logic [SLOT_BITS-1:0]                            lookup_mask;
+  logic                                            lookup_length_field;
+  logic [BYTE_INDEX_BITS-1:0]                      lookup_length_value;
   logic [BYTE_INDEX_BITS-1:0]                      fetch_offset;
   logic                                            fetch_past_window;
   logic [SLOT_BITS-1:0]                            lookup_key;
-  logic [LENGTH_BITS-1:0]                          lookup_length;
+  logic [7:0]                                      lookup_length_byte;
   logic                                            lookup_beyond;
 
   command_t [EXTRACTIONS_PER_STATE-1:0]            check_command;
   logic                                            check_beyond;
   command_t [EXTRACTIONS_PER_STATE-1:0]            extract_command;
-  logic [WINDOW_SELECT_COPIES-1:0]                        extract_context;
-  logic [BYTE_INDEX_BITS-1:0]                      extract_offset;
+  logic                                            extract_context;
   logic [STACK_INDEX_BITS-1:0]                     extract_stack_index;
   logic                                            extract_enable;
   logic                                            extract_first;
@@ -110,9 +115,13 @@ module prs_partition
     .hdr_ready        (hdr_ready),
     .enable_next      (enable_next),
     .window_available (window_available),
-    .start            (start),
-    .start_context    (start_context),
-    .context_window   (context_window),
+    .started          (started),
+    .fetch_context    (fetch_context),
+    .compare_context  (compare_context),
+    .shift            (window_shift),
+    .shift_length     (header_length),
+    .fetch_window     (fetch_window),
+    .compare_window   (compare_window),
     .order_valid      (order_valid),
     .order_context    (order_context),
     .order_pop        (order_pop),
@@ -134,20 +143,24 @@ module prs_partition
     .transition_data     (transition_data),
     .action_data         (action_commands),
     .window_available    (window_available),
-    .start               (start),
-    .start_context       (start_context),
-    .lookup              (lookup),
+    .started             (started),
     .fetch_context       (fetch_context),
+    .compare_context     (compare_context),
+    .window_shift        (window_shift),
+    .header_length       (header_length),
+    .lookup_offset       (lookup_offset),
+    .lookup_mask         (lookup_mask),
+    .lookup_length_field (lookup_length_field),
+    .lookup_length_value (lookup_length_value),
     .fetch_offset        (fetch_offset),
     .fetch_past_window   (fetch_past_window),
     .lookup_key          (lookup_key),
-    .lookup_length       (lookup_length),
+    .lookup_length_byte  (lookup_length_byte),
     .lookup_beyond       (lookup_beyond),
     .check_command       (check_command),
     .check_beyond        (check_beyond),
     .extract_command     (extract_command),
     .extract_context     (extract_context),
-    .extract_offset      (extract_offset),
     .extract_stack_index (extract_stack_index),
     .extract_enable      (extract_enable),
     .extract_first       (extract_first),
@@ -159,13 +172,15 @@ module prs_partition
   );
 
   prs_lookup_select u_lookup_select (
-    .window             (context_window),
-    .context_select     (fetch_context),
+    .window             (fetch_window),
     .header_offset      (fetch_offset),
     .header_past_window (fetch_past_window),
-    .lookup             (lookup),
+    .lookup_offset      (lookup_offset),
+    .lookup_mask        (lookup_mask),
+    .length_from_field  (lookup_length_field),
+    .length_value       (lookup_length_value),
     .key                (lookup_key),
-    .length             (lookup_length),
+    .length_byte        (lookup_length_byte),
     .beyond             (lookup_beyond)
   );
 
@@ -177,10 +192,9 @@ module prs_partition
     .check_offset      (fetch_offset),
     .check_past_window (fetch_past_window),
     .check_beyond      (check_beyond),
-    .window            (context_window),
-    .context_select    (extract_context),
+    .window            (compare_window),
+    .context_id        (extract_context),
     .command           (extract_command),
-    .header_offset     (extract_offset),
     .stack_index       (extract_stack_index),
     .enable            (extract_enable),
     .first             (extract_first),

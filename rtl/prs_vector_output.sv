@@ -28,7 +28,8 @@ module prs_vector_output
   output logic                                 empty
 );
 
-  logic [CONTEXTS-1:0]                  copy_wait;
+  logic [CONTEXTS-1:0]                  committed;
+  logic [3:0]                           committed_status;
   logic [CONTEXTS-1:0]                  copy;
   logic [CONTEXTS-1:0]                  loaded;
   logic [CONTEXTS-1:0][3:0]             finished_status;
@@ -40,9 +41,11 @@ module prs_vector_output
   logic [BEAT_BITS-1:0]                 beat_next;
 
   // FINISHED VECTORS
-  // The last lanes of a packet reach its header vector one edge after the
-  // commit, so the copy waits for the second edge. The next packet of the
-  // context clears its vector only at the third.
+  // A commit is acted on one edge late, so that the late commit decision
+  // drives only a few flops. The context's next turn in the compare stage is
+  // later still, so busy is set in time. The last lanes of a packet reach its
+  // header vector one edge after the commit, so the copy waits for the second
+  // edge. The next packet of the context clears its vector only at the third.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_finished
     logic                   finished_clk;
     logic [VECTOR_BITS-1:0] value;
@@ -64,14 +67,14 @@ module prs_vector_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
-      copy_wait <= '0;
+      committed <= '0;
       copy <= '0;
       loaded <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        copy_wait[c] <= commit && (commit_context == 1'(c));
-        copy[c] <= copy_wait[c];
-        if (commit && (commit_context == 1'(c))) begin
+        committed[c] <= commit && (commit_context == 1'(c));
+        copy[c] <= committed[c];
+        if (committed[c]) begin
           busy[c] <= 1'b1;
         end else if (order_pop && (order_context == 1'(c))) begin
           busy[c] <= 1'b0;
@@ -86,8 +89,11 @@ module prs_vector_output
   end
 
   always_ff @(posedge clk) begin
-    if (commit) begin
-      finished_status[commit_context] <= commit_status;
+    committed_status <= commit_status;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (committed[c]) begin
+        finished_status[c] <= committed_status;
+      end
     end
   end
 
@@ -124,6 +130,6 @@ module prs_vector_output
     end
   end
 
-  assign empty = !(|busy) && !vec_valid;
+  assign empty = !(|busy) && !(|committed) && !vec_valid;
 
 endmodule
