@@ -61,11 +61,10 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(BUILD_DIR)/synt
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
-# The flow through placement for the partition, and the top's constraints on
-# its synthesized netlist.
+# Bench, own tests, the flow through placement for the partition, and the
+# top's constraints on its synthesized netlist.
 ci:
-	$(MAKE) place equiv-place check-floorplan early LEVEL=prs_partition
-	$(MAKE) synth early LEVEL=prs_cluster
+	scripts/ci.sh
 
 signoff:
 	$(MAKE) finish LEVEL=prs_partition

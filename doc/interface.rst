@@ -320,7 +320,7 @@ Where several apply, the first in the order ``WINDOW``, ``TABLE``, ``STACK``, ``
 Timing of the engine
 --------------------
 
-Two packets are in flight in two contexts, which issue SRAM reads on alternate cycles, so a partition advances one state each cycle. A context that finishes a packet issues the start state of its next packet in the same slot, so a packet of five states takes five cycles of the partition's time. A port therefore carries a five-header packet every five cycles (200 Mpps) while its windows arrive in time and its vectors are taken.
+Two packets are in flight in two contexts, which issue SRAM reads on alternate cycles, so a partition advances one state each cycle. A context that finishes a packet issues the start state of its next packet in the same slot, so a packet of five states takes five cycles of the partition's time. A port therefore carries a five-header packet every five cycles (200 Mpps) while its windows arrive in time and its vectors are taken. The top takes at most one vector from each partition every four cycles, so packets of fewer than four states run at 250 Mpps a port.
 
 A context that can't issue in its slot keeps its next reads and issues them in its next slot, while the other context goes on. This happens when a configuration access takes the SRAMs at that edge, and when a context finishes while its vector output slot is still full.
 

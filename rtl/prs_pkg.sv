@@ -2,7 +2,7 @@
 package prs_pkg;
 
   // SIZES
-  localparam int EXTRACTIONS_PER_STATE = 4;
+  localparam int EXTRACTIONS_PER_STATE = 5;
   localparam int WINDOW_BYTES = 64;
   localparam int WINDOW_BITS = 8 * WINDOW_BYTES;
   localparam int SLOTS = 48;
