@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+
+# PARTITION VIEWS
+# The partition's layout writes its abstract. PARTITION_LEF and PARTITION_LIB name other
+# views, such as a stand-in made before that layout exists.
+proc view_file {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return [file normalize $::env($variable)]
+  }
+  return $default
+}
+set partition_lef [view_file PARTITION_LEF build/prs_partition/abstract/prs_partition.lef]
+set partition_lib [view_file PARTITION_LIB build/prs_partition/abstract/prs_partition_ss.lib]
+
+proc open_top_netlist {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::sram_lefs [list $::partition_lef]] {
+    read_lef $lef
+  }
+  read_libraries
+  read_liberty $::partition_lib
+  read_verilog $::netlist
+  link_design $::level
+}
+
+proc open_top_stage {stage} {
+  open_stage $stage
+  read_liberty $::partition_lib
+}
+
+# New cells of the top are RVT and LVT. SLVT is kept back for closing timing later.
+proc apply_top_constraints {} {
+  apply_constraints
+  set_dont_use *_ASAP7_75t_SL
+  set_wire_estimates
+}
+
+# The long nets of the top run on M6 and M7 over the partitions. With the platform's signal
+# wire they look about twice as resistive, and repair buffers them over the partitions, so
+# the top is estimated on M6 and M7. M8 and M9 have no resistance in the platform, which
+# stops the drop analysis, so they get the extraction rules' values.
+proc set_wire_estimates {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -signal -layers {M6 M7}
+  set_wire_rc -clock -layer M5
+}
+
+# FLOORPLAN
+# The die follows from the partition outline, the strips and the channels.
+set strip_west 6.0
+set strip_east 24.0
+set strip_south 14.0
+set strip_north 16.0
+set channel_width 12.0
+
+# Partition origins snap to 0.048 um, the M4 and M5 pitch, so that their pins stay on the
+# top's tracks.
+set macro_grid 0.048
+set partition_halo 1.0
+
+# Port N enters next to its partition. Rows count from the south, the even port of a row
+# sits in the west column and the odd one in the east column.
+set partition_places {
+  u_partition0 {0 0}
+  u_partition1 {1 0}
+  u_partition2 {0 1}
+  u_partition3 {1 1}
+  u_partition4 {0 2}
+  u_partition5 {1 2}
+}
+
+# Top-logic regions, by instance name
+set merge_pattern {^u_vector_merge[./]}
+set config_pattern {^u_config_unit[./]}
+
+# The reset synchronizers feed every strip and partition, so they stand in the middle of
+# the vertical channel.
+set reset_sync_pattern {^u_(core|bus)_reset_sync[./]}
+
+# PINS
+# Centre of a partition pin in database units, along x or y
+proc iterm_centre {inst_name pin_name axis} {
+  set box [[[$::block findInst $inst_name] findITerm $pin_name] getBBox]
+  if {$axis eq "x"} {
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Pin pitch in tracks of the layer
+set pin_step {M4 2 M5 2 M6 2 M7 2}
+set window_west_layer M4 ;# windows of the west column enter its pins straight
+set window_east_layer M6 ;# windows of the east column cross the west column
+set vector_layer M4
+set pass_layer M7
+set north_layer M5
+
+# POWER GRID
+set rail_width 0.018
+
+# Strap sets as width, spacing between the VDD and VSS strap, pitch and offset of the first
+# VDD strap's centre, in um. Over a partition a set blocks 12 of 135 M6 tracks a pitch and
+# 20 of 225 M7 tracks (both 9%), which leaves the windows, vectors and passing bus their
+# room. M7 centres a pair on the vertical channel. M8 and M9 follow the bumps, in the bump
+# script.
+set straps {
+  M5 {0.12 0.072 5.4 1.5}
+  M6 {0.288 0.096 8.64 2.7}
+  M7 {0.544 0.544 14.4 channel}
+}
+
+proc strap_set {layer} {
+  lassign [dict get $::straps $layer] width spacing pitch offset
+  if {$offset eq "channel"} {
+    set west_right {}
+    set east_left {}
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] getName] eq "prs_partition"} {
+        set box [$inst getBBox]
+        lappend west_right [$box xMax]
+        lappend east_left [$box xMin]
+      }
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set centre [expr {([tcl::mathfunc::min {*}$west_right] + [tcl::mathfunc::max {*}$east_left]) / 2.0 / $dbu}]
+    set offset [expr {fmod($centre - ($width + $spacing) / 2.0, $pitch)}]
+  }
+  return [list $width $spacing $pitch $offset]
+}
+
+# PLACEMENT
+set place_density 0.55
+
+# A fan-out limit has repair build trees for the synchronized resets. Without one, the
+# reset nets of the passing stages got long chains of buffers and missed by up to 180 ps.
+set max_fanout 24
