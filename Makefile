@@ -14,7 +14,7 @@ STAGE_INPUTS = $(wildcard build/prs_partition/abstract/*)
 endif
 
 .PHONY: synth floorplan pdn place cts route finish equiv equiv-place \
-	check-floorplan early ci signoff clean
+	check-floorplan check-targets scan-shift early ci signoff clean
 
 # SYNTHESIS
 synth:
@@ -54,6 +54,18 @@ equiv-place: place
 # CHECKS
 check-floorplan: place
 	DEF=$(BUILD_DIR)/3_place.def $(PNR) scripts/check_floorplan.tcl
+
+SCAN_ARGS = --level $(LEVEL) --netlist $(BUILD_DIR)/3_place.v
+ifeq ($(LEVEL),prs_cluster)
+SCAN_ARGS += --extra $(firstword $(wildcard build/prs_partition/6_final.v) build/prs_partition/3_place.v)
+endif
+
+check-targets: place
+	DEF=$(BUILD_DIR)/3_place.def $(PNR) -threads 1 scripts/check_targets.tcl
+
+scan-shift: place
+	ODB=$(BUILD_DIR)/3_place.odb VERILOG=$(BUILD_DIR)/3_place.v $(PNR) scripts/write_netlist.tcl
+	scripts/run_scan_shift.sh $(SCAN_ARGS)
 
 # Constraints and taps, on the placed layout where there is one.
 EARLY_INPUT = $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(BUILD_DIR)/synth/netlist.v)

@@ -48,6 +48,8 @@ step bist_fault scripts/run_bist_fault.sh
 step partition_place make place LEVEL=prs_partition THREADS="${THREADS:-8}"
 step partition_equiv make equiv-place LEVEL=prs_partition
 step partition_floorplan make check-floorplan LEVEL=prs_partition
+step partition_scan_shift make scan-shift LEVEL=prs_partition
+step partition_targets make check-targets LEVEL=prs_partition
 step partition_early signoff_early signoff/prs_partition.toml build/prs_partition/3_place.def "$logs/early_partition"
 
 # TOP CONSTRAINTS
