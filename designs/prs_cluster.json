@@ -74,6 +74,7 @@
   "spec": "doc/interface.rst",
   "model": "model/prs_model_pkg.sv",
   "macros": [
+    "prs_partition",
     "fakeram_256x128",
     "fakeram_256x64"
   ],
