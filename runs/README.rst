@@ -61,3 +61,25 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      -
      -
      - ``synthesis-lanes.rst``
+   * - place-2
+     - ``57015a2``
+     - prs_partition
+     - global placement
+     - +66.0
+     - 0
+     -
+     -
+     -
+     - 17,527 core, 50.8% used
+     - five lanes, shifted windows; picture ``prs_partition-place.png``
+   * - top-place-1
+     - ``9ffc603``
+     - prs_cluster
+     - global placement
+     - -799
+     - -15,800
+     -
+     - 3,756 tracks (trial global route)
+     -
+     - 140,156 die
+     - ``top-placement-1.rst``
