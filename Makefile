@@ -13,8 +13,8 @@ ifeq ($(LEVEL),prs_cluster)
 STAGE_INPUTS = $(wildcard build/prs_partition/abstract/*)
 endif
 
-.PHONY: synth floorplan pdn place cts route finish equiv equiv-place \
-	check-floorplan check-targets scan-shift early ci signoff clean
+.PHONY: synth floorplan pdn place cts route finish views gds picture handoff \
+	equiv equiv-place check-floorplan check-targets scan-shift early ci signoff clean
 
 # SYNTHESIS
 synth:
@@ -39,6 +39,46 @@ route: cts
 
 finish: route
 	$(STAGE) $(LEVEL) 6_finish $(STAGE_INPUTS)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, with one corner loaded.
+VIEW_CORNERS = SS TT FF
+KLAYOUT = klayout -zz
+ifeq ($(LEVEL),prs_cluster)
+GDS_SCRIPT = flow/prs_cluster/merge_gds.py
+GDS_ARGS = -rd partition_lef=build/prs_partition/abstract/prs_partition.lef \
+	-rd partition_gds=build/prs_partition/6_final.gds
+PICTURE_SCRIPT = flow/prs_cluster/picture.tcl
+PICTURE_ENV = PARTITION_LEF=build/prs_partition/abstract/prs_partition.lef
+else
+GDS_SCRIPT = scripts/merge_gds.py
+PICTURE_SCRIPT = scripts/picture.tcl
+endif
+
+views: finish
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(LEVEL) view $$corner"; \
+	  BUILD_DIR=$(BUILD_DIR) CORNER=$$corner $(PNR) -threads 1 scripts/write_views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+gds: finish
+	$(KLAYOUT) -r $(GDS_SCRIPT) -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(BUILD_DIR)/6_final.gds $(GDS_ARGS)
+
+picture: finish
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def IMAGE=runs/$(LEVEL)-final.png WIDTH=1000 $(PICTURE_ENV) \
+	  openroad -exit -no_splash $(PICTURE_SCRIPT)
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of a level in one folder
+HANDOFF_DIR = build/handoff/$(LEVEL)
+
+handoff: views gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/abstract/$(LEVEL).lef $(BUILD_DIR)/abstract/$(LEVEL)_*.lib $(HANDOFF_DIR)/
+	cp constraints/$(LEVEL).*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # EQUIVALENCE
 NETLIST ?= $(BUILD_DIR)/synth/netlist.v

@@ -66,3 +66,40 @@ set strap_offset 0.72
 # Over six seeds, a target density of 0.50 placed as fast as 0.58 and spreads the datapath
 # more for its wires. At 0.45 the engine's loop paths grew long.
 set place_density 0.50
+
+# CLOCK TREE
+# Clock wires are estimated on M5, whose resistance is about a third of the platform's clock
+# wire. The skew bound leaves room under the 100 ps that the top and the partitions share.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 40
+set hold_corner FF
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Hold inside the block read 4 to 6 ps worse in flat timing of the top than here. The input
+# ports may change at the mean clock arrival, so every window bit needs hold delay, and the
+# repair may grow the cell count by more than its default fifth.
+set setup_margin 5
+set hold_margin 6
+set hold_buffer_percent 40
+set hold_buffer BUFx2_ASAP7_75t_R
+set shift_sdc_file [file join constraints prs_partition.shift.sdc]
+
+# ROUTING
+# Global routing keeps a quarter of each layer in reserve for the detailed router.
+set route_adjustment 0.25
+set route_setup_margin 30
+set rc_rules [file join $platform_dir rcx_patterns.rules]
+
+# FINISH
+# The filler placer matches each gap's threshold implant, so every flavor needs its own.
+set decap_cells {}
+set filler_cells {}
+foreach vt $vt_flavors {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set view_corners {SS TT FF}

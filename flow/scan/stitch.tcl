@@ -68,36 +68,66 @@ proc order_stripe {flops} {
   concat $west $east
 }
 
-proc plan_chains {flops chain_count chain_limit} {
+# A plan is either a chain count, shared among the domains by their flop counts, or a list
+# of domains and their own chain counts, such as {{core_clk rise} 17 {bus_clk rise} 3}.
+proc domain_shares {domains chain_plan} {
+  if {[string is integer -strict $chain_plan]} {
+    set total 0
+    dict for {domain members} $domains {
+      incr total [llength $members]
+    }
+    set shares {}
+    set left $chain_plan
+    set domain_names [lsort [dict keys $domains]]
+    foreach domain $domain_names {
+      set count [llength [dict get $domains $domain]]
+      if {$domain eq [lindex $domain_names end]} {
+        set share $left
+      } else {
+        set share [expr {max(1, round(double($count) * $left / $total))}]
+      }
+      incr left -$share
+      set total [expr {$total - $count}]
+      lappend shares $domain $share
+    }
+    return $shares
+  }
+  foreach domain [dict keys $domains] {
+    if {![dict exists $chain_plan $domain]} {
+      error "plan_chains: domain '$domain' has [llength [dict get $domains $domain]] flops and no chains in the plan"
+    }
+  }
+  dict for {domain share} $chain_plan {
+    if {![dict exists $domains $domain]} {
+      error "plan_chains: the plan gives chains to domain '$domain', which has no scan flops"
+    }
+  }
+  return $chain_plan
+}
+
+# Returns one entry a domain, in the order of the plan: the domain and its chains.
+proc plan_chains {flops chain_plan chain_limit} {
   set domains [dict create]
   foreach flop $flops {
     dict lappend domains [lindex $flop 3] $flop
   }
-  set total [llength $flops]
-  set chains {}
-  set left $chain_count
-  set domain_names [lsort [dict keys $domains]]
-  foreach domain $domain_names {
+  set planned {}
+  dict for {domain share} [domain_shares $domains $chain_plan] {
     set members [dict get $domains $domain]
     set count [llength $members]
-    if {$domain eq [lindex $domain_names end]} {
-      set share $left
-    } else {
-      set share [expr {max(1, round(double($count) * $left / $total))}]
-    }
-    incr left -$share
-    set total [expr {$total - $count}]
     if {$share < 1 || $count > $share * $chain_limit} {
       error "plan_chains: $count flops in domain '$domain' do not fit $share chains of $chain_limit"
     }
     set members [lsort -integer -index 1 $members]
+    set chains {}
     for {set stripe 0} {$stripe < $share} {incr stripe} {
       set first [expr {$stripe * $count / $share}]
       set last [expr {($stripe + 1) * $count / $share - 1}]
-      lappend chains [list $domain [order_stripe [lrange $members $first $last]]]
+      lappend chains [order_stripe [lrange $members $first $last]]
     }
+    lappend planned [list $domain $chains]
   }
-  return $chains
+  return $planned
 }
 
 # NETLIST EDITS
@@ -189,27 +219,36 @@ proc place_near {inst x y} {
 
 # STITCHING
 
-proc stitch_scan_chains {chain_count chain_limit buffer_master record_folder} {
+proc mean_x {flops} {
+  set x 0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 1]}]
+  }
+  return [expr {$x / [llength $flops]}]
+}
+
+# Chains take the scan ports from first_port on. With a chain count, all chains and their
+# ports are paired west to east. With a plan by domain, each domain takes the next ports in
+# the order of the plan, and its chains and those ports are paired west to east.
+proc stitch_scan_chains {chain_plan chain_limit buffer_master record_folder {first_port 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set chains [plan_chains [scan_flops] $chain_count $chain_limit]
-
-  # Chains and port pairs are both taken west to east.
-  set placed {}
-  foreach chain $chains {
-    set members [lindex $chain 1]
-    set x 0
-    foreach flop $members {
-      set x [expr {$x + [lindex $flop 1]}]
+  set planned [plan_chains [scan_flops] $chain_plan $chain_limit]
+  if {[string is integer -strict $chain_plan]} {
+    set chains {}
+    foreach entry $planned {
+      lassign $entry domain members
+      foreach chain $members {
+        lappend chains [list $domain $chain]
+      }
     }
-    lappend placed [list [expr {$x / [llength $members]}] $chain]
+    set groups [list $chains]
+  } else {
+    set groups [lmap entry $planned {
+      lassign $entry domain members
+      lmap chain $members { list $domain $chain }
+    }]
   }
-  set ports {}
-  for {set index 0} {$index < $chain_count} {incr index} {
-    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
-    lappend ports [list [$box xMin] $index]
-  }
-  set ports [lsort -integer -index 0 $ports]
 
   file mkdir $record_folder
   set summary [open [file join $record_folder chains.tsv] w]
@@ -217,31 +256,49 @@ proc stitch_scan_chains {chain_count chain_limit buffer_master record_folder} {
   puts $summary "chain\tscan_in\tscan_out\tlength\tinverting\tclock"
   puts $order "chain\tposition\tinstance\tinversions"
 
-  foreach entry [lsort -integer -index 0 $placed] port $ports {
-    lassign [lindex $entry 1] domain members
-    set index [lindex $port 1]
-    set net [port_net "scan_in\[$index\]"]
-    set position 0
-    foreach flop $members {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $net
-      set net [output_net $inst QN]
-      puts $order "$index\t$position\t[string map {\\ {}} [$inst getName]]\t[expr {$position % 2}]"
-      incr position
+  set next_port $first_port
+  set lengths {}
+  foreach chains $groups {
+    set placed [lsort -integer -index 0 [lmap chain $chains { list [mean_x [lindex $chain 1]] $chain }]]
+    set ports {}
+    foreach chain $chains {
+      set port [$block findBTerm "scan_in\[$next_port\]"]
+      if {$port eq "NULL"} {
+        error "stitch_scan_chains: no port scan_in\[$next_port\]"
+      }
+      lappend ports [list [[$port getBBox] xMin] $next_port]
+      incr next_port
     }
+    set ports [lsort -integer -index 0 $ports]
 
-    # A buffer keeps the port wire off the last flop's functional output.
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] scan_out_buffer_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect [free_output_port "scan_out\[$index\]"]
-    lassign [lindex $members end] last x y
-    place_near $buffer $x $y
+    foreach entry $placed port $ports {
+      lassign [lindex $entry 1] domain members
+      set index [lindex $port 1]
+      set net [port_net "scan_in\[$index\]"]
+      set position 0
+      foreach flop $members {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+        puts $order "$index\t$position\t[string map {\\ {}} [$inst getName]]\t[expr {$position % 2}]"
+        incr position
+      }
 
-    puts $summary "$index\tscan_in\[$index\]\tscan_out\[$index\]\t$position\t[expr {$position % 2}]\t$domain"
+      # A buffer keeps the port wire off the last flop's functional output.
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] scan_out_buffer_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect [free_output_port "scan_out\[$index\]"]
+      lassign [lindex $members end] last x y
+      place_near $buffer $x $y
+
+      puts $summary "$index\tscan_in\[$index\]\tscan_out\[$index\]\t$position\t[expr {$position % 2}]\t$domain"
+      lappend lengths $position
+    }
   }
   close $summary
   close $order
-  puts "Scan chains: [llength $chains] chains, lengths [lsort -integer [lmap chain $chains { llength [lindex $chain 1] }]]"
+  puts "Scan chains: [llength $lengths] chains on ports $first_port to [expr {$next_port - 1}],\
+    lengths [lsort -integer $lengths]"
 }
 
 # SCAN ENABLE TREE

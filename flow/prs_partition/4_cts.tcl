@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
+define_corners $setup_corner $hold_corner
+foreach corner [list $setup_corner $hold_corner] {
+  foreach lib [dict get $liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $build_dir 3_place.odb]
+apply_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc report_corners {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -scenes $::setup_corner -format end -group_path_count 3 -digits 1
+  report_checks -path_delay min -scenes $::hold_corner -format end -group_path_count 3 -digits 1
+  report_clock_latency -corner $::setup_corner -digits 1
+  report_clock_latency -corner $::hold_corner -digits 1
+}
+
+# PORT BUFFERS
+# Every port that switches must meet a buffer of its own inside the block. Ports that
+# placement has already buffered are left alone.
+set block [ord::get_db_block]
+set unbuffered 0
+foreach term [$block getBTerms] {
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    incr unbuffered
+  }
+}
+if {$unbuffered} {
+  buffer_ports -buffer_cell $port_buffer
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers, so their clock pins leave the net until the register tree stands.
+set clock_net [$block findNet core_clk]
+set sram_clock_pins {}
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend sram_clock_pins $iterm
+  } elseif {![string match ICG* [$master getName]]} {
+    lappend free_registers [$inst getName]
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+puts "Clock: [llength $sram_clock_pins] SRAM clock pins held back, [llength $free_registers] ungated registers"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Each SRAM is clocked from the parent net of the nearest ungated leaf, through a buffer of
+# the leaf's own kind. Its clock pin loads about as much as a full leaf, so a leaf that took
+# it as well would run late.
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set nearest ""
+  set best 0
+  foreach name $free_registers {
+    set register [$block findInst $name]
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+  set leaf_driver [[[$nearest findITerm CLK] getNet] getFirstOutput]
+  set leaf_buffer [$leaf_driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $parent
+  set sram_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $sram_pin \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  puts "Clock: [$inst getName] clocked from [$parent getName], beside [$leaf_buffer getName]"
+}
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets follow the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_corners "Clock tree built"
+
+# SCAN ENABLE TREE
+# Placement left the enable tree untouchable. Its far leaves break the slew limit once
+# routed, so repair may size and buffer it here, and it is held again afterwards.
+proc scan_enable_tree {port} {
+  set cells {}
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $cells $nets
+}
+
+lassign [scan_enable_tree $scan_enable_port] scan_cells scan_nets
+unset_dont_touch [get_cells $scan_cells]
+unset_dont_touch [get_nets $scan_nets]
+
+# REPAIR
+set buffers_before [count_masters BUF*]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set buffers_setup [count_masters BUF*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set buffers_hold [count_masters BUF*]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "Repair: [expr {$buffers_setup - $buffers_before}] buffers net after setup and slew,\
+  [expr {$buffers_hold - $buffers_setup}] for hold"
+
+lassign [scan_enable_tree $scan_enable_port] scan_cells scan_nets
+set_dont_touch [get_cells $scan_cells]
+set_dont_touch [get_nets $scan_nets]
+puts "Scan enable: [llength $scan_cells] buffers"
+
+# REPORTS
+report_corners "Clock tree repaired"
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 4_cts_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 4_cts_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 4_cts_electrical.rpt]
+
+# SHIFT MODE HOLD
+# Hold from the scan inputs is checked in shift mode alone. Its constraints replace the
+# functional ones for a last hold repair, and later stages read the functional ones again.
+set_mode shift
+read_sdc $shift_sdc_file
+estimate_parasitics -placement
+set buffers_before [count_masters BUF*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "Repair: [expr {[count_masters BUF*] - $buffers_before}] buffers for hold in shift mode"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -scenes $hold_corner -format end -group_path_count 3 -digits 1
+
+save_stage 4_cts

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+define_corners $setup_corner $hold_corner
+foreach corner [list $setup_corner $hold_corner] {
+  foreach lib [dict get $liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $build_dir 4_cts.odb]
+set ::clock_tree_built 1
+apply_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc report_corners {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -scenes $::setup_corner -format end -group_path_count 3 -digits 1
+  report_checks -path_delay min -scenes $::hold_corner -format end -group_path_count 3 -digits 1
+  report_clock_latency -corner $::setup_corner -digits 1
+  report_clock_latency -corner $::hold_corner -digits 1
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file [report_file 5_route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_corners "Global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Setup moved by up to 45 ps between these estimates and extraction after detailed routing,
+# so this repair aims past zero.
+set instances_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+puts "Repair: [expr {[llength [[ord::get_db_block] getInsts]] - $instances_before}] cells added on global routes"
+report_corners "Global route, repaired"
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 5_route_global_setup.rpt]
+
+# DETAILED ROUTE
+set drc_file [report_file 5_route_drc.rpt]
+detailed_route -output_drc $drc_file -verbose 1
+set markers 0
+if {[file exists $drc_file]} {
+  set report [open $drc_file]
+  foreach line [split [read $report] \n] {
+    if {[string match violation* $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "Detailed route: $markers DRC markers"
+
+# The extraction below drops the router's patches, so the layout is saved first.
+save_stage 5_route
+
+# EXTRACTED TIMING
+set spef_file [file join $build_dir 5_route.spef]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $spef_file
+}
+report_corners "Detailed route, extracted"
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 5_route_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 5_route_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 5_route_electrical.rpt]

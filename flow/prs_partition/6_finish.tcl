@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+define_corners $setup_corner $hold_corner
+foreach corner [list $setup_corner $hold_corner] {
+  foreach lib [dict get $liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $build_dir 5_route.odb]
+set ::clock_tree_built 1
+apply_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner [file join $build_dir 5_route.spef]
+}
+
+# TIMING ECO
+# One round of repair runs on the extracted route, for the long nets whose detours the
+# global routes did not show. The wires of every net whose pins were moved, resized or
+# split are removed and routed again.
+proc layout_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set state pin:[$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $state
+}
+
+puts [format "ECO: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
+set block [ord::get_db_block]
+set before [layout_state]
+set instances_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+# Ends that the repair left under the hold margin get one buffer ahead of their pin. A full
+# hold repair here also pads hundreds of ends that meet the margin, and the rerouting of
+# their nets cost up to 70 ps of setup on the reset paths.
+with_output_to_variable hold_ends {
+  report_checks -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -format end
+}
+set hold_pins {}
+foreach line [split $hold_ends \n] {
+  if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+    lappend hold_pins $pin
+  }
+}
+foreach pin [lsort -unique $hold_pins] {
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name hold_eco
+}
+puts "ECO: [llength [lsort -unique $hold_pins]] ends under the hold margin buffered"
+detailed_placement
+
+set touched {}
+dict for {key value} [layout_state] {
+  if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+  if {[string match pin:* $key]} {
+    lappend touched $value
+    if {[dict exists $before $key]} {
+      lappend touched [dict get $before $key]
+    }
+  } else {
+    foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc [report_file 6_finish_eco_drc.rpt] -verbose 1
+puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+
+# FILL
+# Decaps take the wider gaps and fillers the rest, so every row is filled.
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+
+# Decaps that break a rule against the routed wires give way to plain fillers.
+set drc_file [report_file 6_finish_drc.rpt]
+drt::check_drc -output_file $drc_file
+set block [ord::get_db_block]
+set offending {}
+set report [open $drc_file]
+foreach line [split [read $report] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    foreach inst [$block getInsts] {
+      if {![string match DECAP* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[ord::dbu_to_microns [$box xMin]] <= $x1 && [ord::dbu_to_microns [$box xMax]] >= $x0 &&
+          [ord::dbu_to_microns [$box yMin]] <= $y1 && [ord::dbu_to_microns [$box yMax]] >= $y0} {
+        lappend offending $inst
+      }
+    }
+  }
+}
+close $report
+set offending [lsort -unique $offending]
+foreach inst $offending {
+  odb::dbInst_destroy $inst
+}
+if {[llength $offending]} {
+  filler_placement $filler_cells
+}
+puts "Fill: [llength $offending] decaps replaced by fillers"
+
+# SUPPLIES
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# FINAL LAYOUT
+# The stage runner looks for the stage's own database, and the hand-off reads 6_final.
+save_stage 6_final
+write_db [file join $build_dir 6_finish.odb]
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals [lsearch -all -inline -not -regexp \
+      [lmap term [$master getMTerms] { $term getSigType }] {POWER|GROUND}]
+    if {![llength $signals]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+
+# ABSTRACT
+set abstract_dir [file join $build_dir abstract]
+file mkdir $abstract_dir
+write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
+
+# EXTRACTED TIMING
+set spef_file [file join $build_dir 6_final.spef]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $spef_file
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_latency -corner $setup_corner -digits 1
+report_clock_latency -corner $hold_corner -digits 1
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_hold.rpt]
