@@ -10,3 +10,7 @@ PNR = laypnr -exit -no_splash
 
 # EQUIVALENCE
 EQUIV = tools/equiv.sh
+
+# Settings of the router's own, which the ECO stages source
+PNR_SETTINGS = tools/pnr_settings.tcl
+export PNR_SETTINGS
