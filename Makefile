@@ -38,7 +38,7 @@ route: cts
 	$(STAGE) $(LEVEL) 5_route $(STAGE_INPUTS)
 
 finish: route
-	$(STAGE) $(LEVEL) 6_finish $(STAGE_INPUTS)
+	$(STAGE) $(LEVEL) 6_finish $(STAGE_INPUTS) $(PNR_SETTINGS)
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, with one corner loaded.
@@ -106,6 +106,131 @@ check-targets: place
 scan-shift: place
 	ODB=$(BUILD_DIR)/3_place.odb VERILOG=$(BUILD_DIR)/3_place.v $(PNR) scripts/write_netlist.tcl
 	scripts/run_scan_shift.sh $(SCAN_ARGS)
+
+# FLAT TIMING AND CLOCK SKEW
+# The top's netlist with each partition copy's own netlist and parasitics, one corner a
+# session. FLAT_TOP and FLAT_PARTITION may name a sign-off run's folder instead of the
+# flow's. Each mode and corner is also timed on the partition alone and on the top with
+# the partition's timing views, for the report to set beside the flat figures.
+FLAT_DIR = build/flat
+FLAT_THREADS = 4
+FLAT_TOP ?= build/prs_cluster
+FLAT_PARTITION ?= build/prs_partition
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_RUN = $(PNR) -threads $(FLAT_THREADS)
+FLAT_WHOLE = TOP=prs_cluster TOP_RESULTS=$(FLAT_TOP) PARTITION_RESULTS=$(FLAT_PARTITION)
+FLAT_PARTITION_ALONE = TOP=prs_partition TOP_RESULTS=$(FLAT_PARTITION)
+FLAT_TOP_ALONE = $(FLAT_WHOLE) PARTITION_VIEW=liberty
+
+.PHONY: flat-levels flat-timing flat-skew flat-cases
+
+flat-levels:
+	$(MAKE) views LEVEL=prs_partition
+	$(MAKE) finish LEVEL=prs_cluster
+
+# A level's own run may miss its targets (exit 1), but must read its inputs.
+flat-timing: flat-levels
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  run=$$mode-$$corner; \
+	  echo "flat timing $$run"; \
+	  $(FLAT_PARTITION_ALONE) MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/partition-$$run.txt \
+	    $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/partition-$$run.log 2>&1; \
+	  test $$? -le 1 || { tail -n 5 $(FLAT_DIR)/partition-$$run.log; exit 2; }; \
+	  $(FLAT_TOP_ALONE) MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/top-$$run.txt \
+	    $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/top-$$run.log 2>&1; \
+	  test $$? -le 1 || { tail -n 5 $(FLAT_DIR)/top-$$run.log; exit 2; }; \
+	  PARTITION_FIGURES=$(FLAT_DIR)/partition-$$run.figures TOP_FIGURES=$(FLAT_DIR)/top-$$run.figures \
+	  $(FLAT_WHOLE) MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/timing-$$run.txt \
+	    $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/timing-$$run.log 2>&1; \
+	  status=$$?; \
+	  test $$status -le 1 || { tail -n 5 $(FLAT_DIR)/timing-$$run.log; exit 2; }; \
+	  test $$status -eq 0 || failed=1; \
+	  tail -n 1 $(FLAT_DIR)/timing-$$run.txt; \
+	done; done; \
+	exit $$failed
+
+flat-skew: flat-levels
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  echo "flat skew $$corner"; \
+	  $(FLAT_WHOLE) MODE=func CORNER=$$corner REPORT=$(FLAT_DIR)/skew-$$corner.txt \
+	    $(FLAT_RUN) scripts/flat_skew.tcl > $(FLAT_DIR)/skew-$$corner.log 2>&1; \
+	  status=$$?; \
+	  test $$status -le 1 || { tail -n 5 $(FLAT_DIR)/skew-$$corner.log; exit 2; }; \
+	  test $$status -eq 0 || failed=1; \
+	  tail -n 1 $(FLAT_DIR)/skew-$$corner.txt; \
+	done; \
+	exit $$failed
+
+# Two bad copies of the partition's parasitics, each of which must fail: one leaf clock net
+# left out, which the timing must refuse to read, and the same net made 40 times as
+# resistive, which must break the skew target. FLAT_CASE_TOP=prs_partition runs them on the
+# partition alone.
+FLAT_CASE_NET = clknet_leaf_0_core_clk
+FLAT_CASE_SPEF ?= $(FLAT_PARTITION)/6_final.spef
+FLAT_CASE_TOP ?= prs_cluster
+ifeq ($(FLAT_CASE_TOP),prs_partition)
+FLAT_CASE_RUN = $(FLAT_PARTITION_ALONE) TOP_SPEF
+else
+FLAT_CASE_RUN = $(FLAT_WHOLE) PARTITION_SPEF
+endif
+
+flat-cases: flat-levels
+	tests/cases/flat_bad_spef.sh missing $(FLAT_CASE_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/missing.spef
+	tests/cases/flat_bad_spef.sh resistive $(FLAT_CASE_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/resistive.spef
+	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/missing.spef MODE=func CORNER=SS REPORT=$(FLAT_DIR)/cases/missing.txt \
+	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/cases/missing.log 2>&1; \
+	status=$$?; grep '^FLAT ERROR' $(FLAT_DIR)/cases/missing.log; \
+	test $$status -eq 2 && grep -q 'have no parasitics' $(FLAT_DIR)/cases/missing.log || \
+	  { echo "flat-cases: the timing read parasitics with a net missing (exit $$status)"; exit 1; }
+	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/resistive.spef MODE=func CORNER=SS REPORT=$(FLAT_DIR)/cases/resistive.txt \
+	  $(FLAT_RUN) scripts/flat_skew.tcl > $(FLAT_DIR)/cases/resistive.log 2>&1; \
+	status=$$?; tail -n 1 $(FLAT_DIR)/cases/resistive.txt; \
+	test $$status -eq 1 && grep -q '^CLOCK SKEW MISSED' $(FLAT_DIR)/cases/resistive.txt || \
+	  { echo "flat-cases: the skew passed a resistive leaf clock net (exit $$status)"; exit 1; }
+	@echo "flat-cases: both bad inputs failed as they must"
+
+# FLAT IR DROP AND HOT SPOTS
+# Both levels flat, each with the layout and power of its own sign-off run. Until the top has
+# one, TOP_POWER=stand-in gives each top cell the partition's mean power for its master, on
+# the top's latest layout.
+IR_DIR = build/ir
+IR_THREADS = 4
+IR_PARTITION_RUN ?= build/so_partition_full
+IR_TOP_RUN ?= build/so_cluster_full
+TOP_POWER ?= $(IR_TOP_RUN)/power/instances.tsv
+ifeq ($(TOP_POWER),stand-in)
+IR_TOP_DEF ?= $(firstword $(wildcard $(addprefix build/prs_cluster/,6_final.def 5_route.def 4_cts.def 3_place.def)) build/prs_cluster/3_place.def)
+IR_TOP_POWER = --top-stand-in
+else
+IR_TOP_DEF ?= $(IR_TOP_RUN)/layout/final.def
+IR_TOP_POWER = --top-power $(TOP_POWER)
+endif
+IR_ARGS = --top-def $(IR_TOP_DEF) --partition-def $(IR_PARTITION_RUN)/layout/final.def \
+	--partition-power $(IR_PARTITION_RUN)/power/instances.tsv $(IR_TOP_POWER)
+
+.PHONY: flat-ir hot-spots flat-ir-cases hot-spots-cases
+
+flat-ir:
+	mkdir -p $(IR_DIR)
+	tclsh scripts/bumps.tcl $(IR_TOP_DEF) > $(IR_DIR)/bumps.toml
+	scripts/flat_ir.py $(IR_ARGS) --feed-points $(IR_DIR)/bumps.toml --out $(IR_DIR) --threads $(IR_THREADS)
+
+hot-spots:
+	scripts/hot_spots.py $(IR_ARGS) --out $(IR_DIR)
+
+# Bad inputs made from the inputs above, each of which must fail
+flat-ir-cases:
+	mkdir -p $(IR_DIR)/cases
+	tclsh scripts/bumps.tcl $(IR_TOP_DEF) > $(IR_DIR)/cases/bumps.toml
+	tests/cases/ir_bad_inputs.py $(IR_ARGS) --feed-points $(IR_DIR)/cases/bumps.toml --out $(IR_DIR)/cases
+
+hot-spots-cases:
+	tests/cases/hot_bad_inputs.py $(IR_ARGS) --out $(IR_DIR)/cases
 
 # Constraints and taps, on the placed layout where there is one.
 EARLY_INPUT = $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(BUILD_DIR)/synth/netlist.v)

@@ -90,8 +90,9 @@ if {[llength $transitions] == 2 && [llength $actions] == 2} {
   check [expr {$orient(action_0) eq "R0" && $orient(action_1) eq "R0"}] "action SRAMs unmirrored, pins facing west"
   check [expr {[$sram_box(action_0) xMax] == [$sram_box(transition_0) xMin] && [$sram_box(action_1) xMax] == [$sram_box(transition_0) xMin]}] \
     "action SRAMs back to back with T0"
-  check [expr {[$sram_box(action_0) yMin] == [$sram_box(action_1) yMax] || [$sram_box(action_1) yMin] == [$sram_box(action_0) yMax]}] \
-    "action SRAMs stacked"
+  set action_spacing [um [expr {max([$sram_box(action_0) yMin] - [$sram_box(action_1) yMax], [$sram_box(action_1) yMin] - [$sram_box(action_0) yMax])}]]
+  check [expr {abs($action_spacing - $action_gap) < 0.05}] \
+    [format "action SRAMs stacked %.3f um apart, planned %.3f um" $action_spacing $action_gap]
   set column_west [expr {min([$sram_box(action_0) xMin], [$sram_box(action_1) xMin])}]
   set datapath [um [expr {$column_west - [$core xMin]}]]
   check [expr {$datapath >= $datapath_width_min}] [format "datapath %.1f um wide, at least %.1f" $datapath $datapath_width_min]

@@ -44,7 +44,7 @@ set action_x [expr {$transition_0_x - $sram_width}]
 place_macro -macro_name $transition_1 -location [list $transition_1_x $sram_south] -orientation R0
 place_macro -macro_name $transition_0 -location [list $transition_0_x $sram_south] -orientation MY
 place_macro -macro_name $action_1 -location [list $action_x $sram_south] -orientation R0
-place_macro -macro_name $action_0 -location [list $action_x [expr {$sram_south + $action_height}]] -orientation R0
+place_macro -macro_name $action_0 -location [list $action_x [expr {$sram_south + $action_height + $action_gap}]] -orientation R0
 
 foreach name [list $transition_0 $transition_1 $action_0 $action_1] {
   set inst [[ord::get_db_block] findInst $name]

@@ -39,16 +39,45 @@ proc report_corners {title} {
 # Every port that switches must meet a buffer of its own inside the block. Ports that
 # placement has already buffered are left alone.
 set block [ord::get_db_block]
-set unbuffered 0
-foreach term [$block getBTerms] {
-  set loads [[$term getNet] getITerms]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    incr unbuffered
+proc unbuffered_inputs {} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend names [$net getName]
+    }
   }
+  return $names
 }
-if {$unbuffered} {
+if {[llength [unbuffered_inputs]]} {
   buffer_ports -buffer_cell $port_buffer
 }
+
+# Placement had already split a few input nets between two repair buffers, and buffer_ports
+# leaves those alone, so they get a buffer ahead of both.
+set index 0
+foreach name [unbuffered_inputs] {
+  if {$name in [list $scan_enable_port test_mode]} continue
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $name] \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
+puts "Ports: $index input ports given a buffer ahead of their repair buffers"
+
+# Later repairs removed a few of these buffers on the routed layout, so each port's own net
+# is held from here on. The buffers themselves may still be resized.
+set held_ports 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "Ports: $held_ports port nets held with their buffers"
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the

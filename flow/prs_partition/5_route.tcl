@@ -37,7 +37,7 @@ report_corners "Global route"
 # so this repair aims past zero.
 set instances_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

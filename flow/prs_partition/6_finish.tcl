@@ -35,12 +35,25 @@ proc layout_state {} {
 }
 
 puts [format "ECO: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 set block [ord::get_db_block]
 set before [layout_state]
 set instances_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
-repair_timing -setup
+
+# Repair runs only where the extracted wires show a miss. On a clean route it still buffered
+# nets that the global routes showed slow, with weak buffers on long wires, and lost 56 ps.
+with_output_to_variable electrical {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+if {[string trim $electrical] ne ""} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 # Ends that the repair left under the hold margin get one buffer ahead of their pin. A full
 # hold repair here also pads hundreds of ends that meet the margin, and the rerouting of
 # their nets cost up to 70 ps of setup on the reset paths.
@@ -75,16 +88,63 @@ dict for {key value} [layout_state] {
     }
   }
 }
-set rerouted 0
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# Nets that the router left with a marker are routed again from scratch too.
+proc marker_nets {drc_file} {
+  set nets {}
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+    }
+    close $report
+  }
+  lsort -unique $nets
 }
+
+proc unroute {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+set touched [concat $touched [marker_nets [report_file 5_route_drc.rpt]]]
+set rerouted [unroute [lsort -unique $touched]]
 global_route -end_incremental
-detailed_route -output_drc [report_file 6_finish_eco_drc.rpt] -verbose 1
+set eco_drc_file [report_file 6_finish_eco_drc.rpt]
+detailed_route -output_drc $eco_drc_file -verbose 1
 puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+
+# Markers left after the ECO get two more rounds on their own nets.
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marker_nets $eco_drc_file]
+  if {![llength $names]} break
+  puts "ECO: round $round, [unroute $names] nets with markers routed again"
+  detailed_route -output_drc $eco_drc_file -verbose 1
+}
+puts "ECO: [llength [marker_nets $eco_drc_file]] nets with markers left"
+
+# PORT BUFFERS
+set unbuffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$term getName]
+  }
+}
+puts "ECO: [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
 
 # FILL
 # Decaps take the wider gaps and fillers the rest, so every row is filled.

@@ -17,6 +17,10 @@ set action_master fakeram_256x64
 set engine_channel 20.0
 set sram_gap_south 6.75
 set macro_halo {2.0 1.08}
+
+# The upper action SRAM's lowest output pin lies 48 nm above its edge, so the stacked pair
+# stands one halo apart, or the pin's wire breaks M4 spacing to the lower SRAM.
+set action_gap 1.08
 set hold_buffer_strip 2.0
 
 # SCAN
@@ -90,6 +94,12 @@ set shift_sdc_file [file join constraints prs_partition.shift.sdc]
 # Global routing keeps a quarter of each layer in reserve for the detailed router.
 set route_adjustment 0.25
 set route_setup_margin 30
+
+# Slews read up to 0.46 ns on extracted wires where repair on global routes saw them within
+# the 0.32 ns limit, so both repairs after the tree keep a fifth of each limit in hand.
+set route_slew_margin 20
+set route_cap_margin 10
+set eco_setup_margin 10
 set rc_rules [file join $platform_dir rcx_patterns.rules]
 
 # FINISH
