@@ -1,7 +1,9 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". A finding is closed when the test or run named for it exists and passes. None is closed yet, and none of the bench runs exists yet.
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster".
+
+A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -17,89 +19,89 @@ Each row is a fault of the plan that a review showed with a concrete case, and t
      - At the bottom of a stack the engine reads the next copy ahead from the other bank and the exit state in the same slot. With IPv4 in bank 0, a double VLAN tag exits from copy 1 and needs copy 2 and IPv4 both from bank 0, so a five-header packet takes six cycles (166.7 Mpps against 200).
      - critical
      - Any successor of a stack copy other than the next copy sits in the copy's bank. The table builder stores exit states and the start state in both banks, and the engine ends a packet with ``TABLE`` status when a table breaks the rule.
-     - Bench run ``+test=stacks`` (one table, one to eight VLAN tags and MPLS labels of both parities before IPv4 and TCP). ``+test=throughput`` shows five cycles for a five-header packet.
-     - planned
+     - Bench run ``test=stacks`` (one table, none to two VLAN tags and none to eight MPLS labels before IPv4, with the stack entered in bank 0 on one port and in bank 1 on another, and each burst timed against one cycle a state). ``test=throughput`` shows 200 Mpps on every port for Ethernet, two VLAN tags, IPv4 and TCP.
+     - closed
    * - DR-2
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with no overflow on M4 or M6 and the M6 use reported for each row.
-     - not yet run
+     - Global route of the top with the partition abstracts and the final grid, with no overflow on M4 or M6 and the M6 use reported for each row. No such run exists yet.
+     - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
      - major
      - The window buffer records arrival order. The vector output keeps one finished vector for each context and releases them in that order.
-     - Bench run ``+test=order`` (2-, 3-, 5- and 11-state packets and a table loop on one port, order checked against the model). ``port_mpps`` unchanged in ``+test=throughput``.
-     - planned
+     - Bench run ``test=order`` (2-, 3-, 5- and 11-state packets and a table loop to the state limit on every port, each vector checked against the model in port order). ``port_mpps`` of ``test=throughput`` is unchanged.
+     - closed
    * - DR-4
      - A BIST started with packets in flight shares the single-port SRAMs with the engine, and packets read march words yet leave with ``OK``. After the march, and after power-up, ``hdr_ready`` rises over unwritten tables and each packet runs to ``LIMIT`` (62.5 Mpps, or X in a four-state simulation).
      - major
      - A BIST start stops new windows and waits until the queue, both contexts and the vector output are empty. An ``enable`` bit, 0 after reset and cleared by each BIST, keeps windows out until software sets it.
-     - Bench run ``+test=bist_traffic`` (windows accepted before the start match the model, the march passes, no window is accepted before ``enable`` is set). Four-state run after reset, a script of the project.
-     - planned. Script not yet written
+     - Bench run ``test=bist_traffic`` (windows accepted before the start match the model, the march passes, no window is accepted before ``enable`` is set). ``scripts/run_fourstate.sh`` (four-state run after reset, no control output unknown).
+     - closed
    * - DR-5
      - With Ethernet, IPv4 with IHL = 6 and TCP, a fixed IPv4 length of 20 reads TCP at byte 34 instead of 38 and fills the vector with option bytes under ``OK``. Reading IHL in an extra state makes a five-header packet take six states (166.7 Mpps).
      - major
      - A transition entry gives the header length as a constant or from a nibble of a header byte with a scale. The length byte is selected and registered in cycle 1 beside the key, and the offset add is in cycle 2, off the address path.
-     - Bench run ``+test=ipv4_options`` (IHL 5, 6 and 15 at full rate. With IHL 15, TCP at byte 74 ends with ``WINDOW``).
-     - planned
+     - Bench run ``test=ipv4_options`` (IHL 5, 6 and 15 timed at one cycle a state. With IHL 15, TCP at byte 74 ends with ``WINDOW``).
+     - closed
    * - DR-6
      - ``core_rst_n`` asserts between two data words of a table write while the host holds the next word. After the release the unit decodes that word as a header and may execute it (a read, or a BIST start that wipes a partition's tables), and a reply cut by the reset runs into the next one.
      - major
      - Request packets are framed by ``cfg_in_first`` and ``cfg_in_last``, replies by ``cfg_out_first`` and ``cfg_out_last``. After a reset the unit drops words until the next first word, and its first reply carries first.
-     - Bench run ``+test=resets`` (core reset between two data words and again during a reply. Nothing of the cut packet executes, and the next request gets one correct reply).
-     - planned
+     - Bench run ``test=core_reset`` (core reset between two data words of a table write whose later words look like headers, and again during a reply. Nothing of the cut packet executes, exactly two words are dropped, and the next request gets one correct reply).
+     - closed
    * - DR-7
      - With no asynchronous reset anywhere, the synchronizer samples ``core_rst_n`` as data. At power-up with no clock ``hdrN_ready``, ``cfg_in_ready`` and ``vec_valid`` are X, and in mid-traffic ``hdr_ready`` stays high for three edges after the fall, losing 18 windows.
      - major
      - Each reset synchronizer asserts asynchronously and releases on the second edge. Its two flops are the only ones with an asynchronous reset and outside the chains, and test mode bypasses them. Its output gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports.
-     - Four-state run holding ``core_rst_n`` low with the clock stopped, in which those four outputs are 0, a script of the project. Bench run ``+test=resets`` with the reset 0.3 ns after an edge while valid is high, and no transfer after the fall.
-     - planned. Script not yet written
+     - ``scripts/run_fourstate.sh`` (``core_rst_n`` low with the clock stopped, at power-up and again with a reply held, and those four outputs are 0). Bench run ``test=core_reset`` with the reset 0.3 ns after an edge while every port offers a window, no transfer after the fall, and in test mode ``cfg_in_ready`` following ``core_rst_n`` with no clock edge.
+     - closed
    * - DR-8
      - The kit's SRAM models OR each write into the old word and start at X. Rewriting a next state of 0x2A as 0x15 stores 0x3F, and a march on a healthy SRAM fails, which makes a test with a faulty SRAM worthless.
      - major
      - The project has its own models of both macros, with the same ports, plain overwrite, and X on the read port when not enabled. The RTL uses read data only in the cycle after it requested it.
-     - SRAM model test (write ones, then zeros, read zeros) and a BIST run that passes with the healthy model and reports the failing SRAM and address with a faulty one, on the RTL and the final netlist. Both are scripts of the project.
-     - not yet written
+     - ``scripts/run_sram_model.sh`` (write ones, then zeros, read zeros). ``scripts/run_bist_fault.sh`` (BIST passes with the healthy model and reports the failing SRAM and address with faulty ones, in a partition and in the whole cluster). Its ``--netlist`` option runs the partition cases on a netlist, which has not yet been done on a final one.
+     - open until the run on the final netlist
    * - DR-9
      - The top's named structures come to about 14,500 cells before the configuration unit, the clock tree and repair (about 5,000 port buffers, 6,200 merge flops), against 13,000 planned. A partition's 424 SRAM inputs need 63 ps of hold at FF against about 47 ps from their flops, some 400 to 1,000 hold buffers with no room left for them.
      - minor
      - The top's planned size is corrected after the first synthesis. Room for hold buffers is left beside the SRAM pins.
-     - First synthesis of each level, with its cell count in ``runs/``. The partition's hold repair report gives the buffer count.
-     - not yet run
+     - First synthesis of each level, with its cell count in ``runs/synthesis-lanes.rst``. The partition's hold repair count is not yet reported.
+     - open
    * - DR-10
      - The claim was that ``hdrN_ready`` and a functional ``scan_out`` cannot meet their output budgets once 300 to 400 ps of clock insertion delay is counted.
      - not adopted
      - None. Port budgets count from the mean clock arrival at the registers, which cancels insertion delay and leaves only the spread about the mean, within the 100 ps skew. The part that held was adopted: scan ports get no functional budget and are timed in ``shift``.
-     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``.
-     - not yet run
+     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``. Not yet run on a routed layout.
+     - open
    * - DR-11
      - Software clears ``enable`` on a busy partition and then starts a BIST. A cleared ``enable`` also kept the SRAMs unread, so the accepted packets stopped in their contexts and the BIST waited for a drain that never came.
      - major
      - A cleared ``enable`` stops new windows only. Accepted packets are parsed and sent, the partition drains, and the march starts.
-     - Bench run ``+test=bist_traffic`` (``enable`` cleared during traffic, then a BIST start. Each accepted window gives its vector, and the BIST completes).
-     - planned
+     - Bench run ``test=bist_traffic`` (partition 4 has ``enable`` cleared during traffic and a BIST start right after. Each accepted window gives its vector, and the march completes).
+     - closed
    * - DR-12
      - Holding the whole engine for a table write lost the SRAM read that the other context had issued, because the write replaced the data on the read port. Holding it when one context's output slot was full could deadlock, since the older packet that the output waited for was held too.
      - critical
      - Each context stalls alone. A context that cannot issue in its slot keeps its reads and issues them in its next slot, while the other goes on. The SRAM model returns X after a write, so logic that uses stale read data fails in simulation.
-     - Bench runs ``+test=config_traffic`` (table writes at both slot phases during traffic) and ``+test=backpressure`` (contexts finishing into a full output). SRAM model test for X after a write, a script of the project.
-     - planned. Script not yet written
+     - Bench runs ``test=config_traffic`` (table writes at random cycles during traffic, with every vector checked against the model) and ``test=backpressure`` (contexts finishing into a full output). ``scripts/run_sram_model.sh`` (X on the read port after a write).
+     - closed
    * - DR-13
      - A core reset that falls close to an edge during a table write can leave a half-written entry, while software expects the tables to survive a reset.
      - major
      - Every core reset leaves the tables undefined. ``enable`` resets to 0, and software rewrites the tables before it sets ``enable``.
-     - Bench run ``+test=resets`` (core reset during a table write, then all tables rewritten and ``enable`` set. No window is accepted before that, and traffic then matches the model).
-     - planned
+     - Bench run ``test=core_reset`` (core resets in traffic and during a table write, then all tables rewritten and ``enable`` set. No window is accepted before that, and traffic then matches the model). ``scripts/run_table_reset.sh`` runs it in four states with SRAM models whose every word turns to X at each reset. Entries read before the reload give X, and the traffic after it gives no X.
+     - closed
    * - DR-14
      - A table write or an ``enable`` write during a pending or running BIST had no defined outcome. It could change a table under the march or restart traffic over tables that the march was overwriting.
      - major
      - Table accesses, register writes and a second BIST start to that partition get ``BUSY`` and change nothing. Register reads are served, so software can poll ``BIST``.
-     - Bench run ``+test=bist_traffic`` (each kind of request during a pending and a running BIST gets ``BUSY``, status reads are answered, the march passes).
-     - planned
+     - Bench run ``test=bist_traffic`` (each kind of request during a pending and a running BIST gets ``BUSY``, status reads are answered, the march passes). ``test=errors`` repeats them during a running BIST.
+     - closed
    * - DR-15
      - During a live update a packet could read the new transition word of an entry together with its old extraction commands, and leave with ``OK`` and wrong slots.
      - major
      - An entry is both words at one address, written at one edge. A state read sees the old or the new entry as a whole.
-     - Bench run ``+test=config_traffic`` (entries rewritten while packets read them. Each vector matches the model with the old or the new entry).
-     - planned
+     - Bench run ``test=config_traffic`` (an entry that every packet reads rewritten with its two words swapped between variants while packets read it. Each vector matches the model with the old or the new entry, and some vectors overlap an update).
+     - closed

@@ -714,6 +714,7 @@ package prs_model_pkg;
     longint closed;
     prs_version write;
     bit bist_poll;
+    bit idle_poll;
     bit disables;
     bit enables;
 
@@ -721,6 +722,7 @@ package prs_model_pkg;
       partition = -1;
       write = null;
       bist_poll = 0;
+      idle_poll = 0;
       disables = 0;
       enables = 0;
     endfunction
@@ -852,6 +854,7 @@ package prs_model_pkg;
               REGISTER_IDLE: begin
                 read_data.push_back(64'(idle_state[p] == 1));
                 read_care.push_back(idle_state[p] < 0 ? ~64'h1 : '1);
+                reply.idle_poll = 1;
               end
               default:
                 status = REPLY_REGISTER;

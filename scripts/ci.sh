@@ -31,6 +31,21 @@ signoff_only() {
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "PASS"))' "$out/report.json"
 }
 
+# A check of the project's own passes here when it fails on its bad input for the stated
+# reason, which the pattern finds in its output.
+bad_input() {
+  local pattern=$1
+  shift
+  local output
+  if output=$("$@" 2>&1); then
+    echo "$output"
+    echo "passed on a bad input"
+    return 1
+  fi
+  echo "$output"
+  grep -q -E "$pattern" <<<"$output"
+}
+
 signoff_early() {
   local config=$1 input=$2 out=$3
   [[ -f $input ]] || { echo "missing $input"; return 1; }
@@ -38,11 +53,24 @@ signoff_early() {
 }
 
 # FUNCTION
-step bench_partition signoff_only signoff/prs_partition.toml lock,design,bench,mutants "$logs/signoff_partition"
-step bench_cluster signoff_only signoff/prs_cluster.toml lock,design,bench,mutants "$logs/signoff_cluster"
+step bench_partition signoff_only signoff/prs_partition.toml lock,design,bench,coverage,mutants "$logs/signoff_partition"
+step bench_cluster signoff_only signoff/prs_cluster.toml lock,design,bench,coverage,mutants "$logs/signoff_cluster"
 step sram_model scripts/run_sram_model.sh
 step fourstate scripts/run_fourstate.sh
 step bist_fault scripts/run_bist_fault.sh
+step table_reset scripts/run_table_reset.sh
+
+# OWN CHECKS ON THEIR BAD INPUTS
+step fourstate_unreset_status bad_input 'control output unknown' \
+  scripts/run_fourstate.sh --swap rtl/prs_vector_merge.sv=tests/cases/prs_vector_merge_unreset.sv
+step fourstate_sampled_reset bad_input 'clocks stopped, at 0.3 ns' \
+  scripts/run_fourstate.sh --swap rtl/prs_reset_sync.sv=tests/cases/prs_reset_sync_sampled.sv
+step bist_fault_address_bit bad_input 'reported SRAM [0-9] address 01, expected SRAM 0 address 21' \
+  scripts/run_bist_fault.sh --swap rtl/prs_mbist.sv=tests/cases/prs_mbist_address_bit5.sv
+step bist_fault_sram_field bad_input 'reported SRAM 0 address [0-9a-f]+, expected SRAM [123]' \
+  scripts/run_bist_fault.sh --swap rtl/prs_table_port.sv=tests/cases/prs_table_port_sram_field.sv
+step table_reset_kept_words bad_input 'of an undefined entry is' \
+  scripts/run_table_reset.sh --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv
 
 # PARTITION FLOW THROUGH PLACEMENT
 step partition_place make place LEVEL=prs_partition THREADS="${THREADS:-8}"

@@ -85,27 +85,60 @@ printf '%s\n' "${design[@]}" tests/sram_fault_pkg.sv tests/fakeram_faulty_256x12
 # own PASS line for the case.
 failed=()
 run() {
-  local list=$1 name=$2
-  shift 2
-  tools/sim.sh "$list" prs_bist_tb "$work/$name.log" "+case=$name" "$@"
+  local list=$1 top=$2 name=$3
+  shift 3
+  tools/sim.sh "$list" "$top" "$work/$name.log" "+case=$name" "$@"
   local status=$?
-  if ((status != 0)) || ! grep -q "^prs_bist_tb: PASS $name:" "$work/$name.log"; then
+  if ((status != 0)) || ! grep -q "^$top: PASS $name:" "$work/$name.log"; then
     failed+=("$name")
   fi
 }
 
-run "$work/healthy.f" healthy
+run "$work/healthy.f" prs_bist_tb healthy
 
 [[ -s $cases ]] || fail "no cases in $cases"
 count=0
 while read -r -a words; do
   ((${#words[@]})) || continue
   [[ ${words[0]} == \#* ]] && continue
-  run "$work/faulty.f" "${words[@]}"
+  run "$work/faulty.f" prs_bist_tb "${words[@]}"
   count=$((count + 1))
 done <"$cases"
 
-if ((${#failed[@]})); then
-  fail "${#failed[@]} of $((count + 1)) runs failed (${failed[*]}), logs in $work"
+# CLUSTER RUNS
+# On the RTL the six partitions also march together, reached through configuration
+# packets, with a fault of its own in some of them. Each runs two marches, because a BIST
+# start must clear what the last one recorded. The bench works out each partition's
+# result from the same fault plusargs.
+cluster_count=0
+if [[ $source == rtl ]]; then
+  cluster_rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/prs_cluster.json) ||
+    fail "cannot read designs/prs_cluster.json"
+  cluster=()
+  for file in $cluster_rtl; do
+    cluster+=("${swaps[$file]:-$file}")
+  done
+  printf '%s\n' "${cluster[@]}" "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/sram_fault_pkg.sv \
+    tests/fakeram_faulty_256x128.sv tests/fakeram_faulty_256x64.sv tests/prs_cluster_bist_tb.sv >"$work/cluster.f"
+
+  cluster_cases=tests/cases/bist_cluster_faults.txt
+  [[ -s $cluster_cases ]] || fail "no cases in $cluster_cases"
+  run "$work/cluster.f" prs_cluster_bist_tb cluster_healthy
+  while read -r -a words; do
+    ((${#words[@]})) || continue
+    [[ ${words[0]} == \#* ]] && continue
+    run "$work/cluster.f" prs_cluster_bist_tb "${words[@]}"
+    cluster_count=$((cluster_count + 1))
+  done <"$cluster_cases"
 fi
-echo "PASS bist_fault $source${swaps[*]:+ with ${swaps[*]}}: healthy and $count fault cases"
+
+runs=$((count + 1 + (cluster_count ? cluster_count + 1 : 0)))
+if ((${#failed[@]})); then
+  first=$(grep -m1 -E '^ERROR|FAIL' "$work/${failed[0]}.log" || echo 'no result line')
+  fail "${#failed[@]} of $runs runs failed (${failed[*]}), logs in $work, first: $first"
+fi
+summary="healthy and $count fault cases"
+if ((cluster_count)); then
+  summary+=", and $((cluster_count + 1)) runs of the whole cluster"
+fi
+echo "PASS bist_fault $source${swaps[*]:+ with ${swaps[*]}}: $summary"

@@ -52,4 +52,4 @@ if ((status == 0)) && grep -q '^prs_reset_tb: PASS' "$log"; then
   echo "PASS fourstate${swaps[*]:+ with ${swaps[*]}}"
   exit 0
 fi
-fail "exit status $status, $(grep -m1 '^prs_reset_tb: FAIL' "$log" || echo 'no result line'), see $log"
+fail "exit status $status, $(grep -m1 '^prs_reset_tb: FAIL' "$log" || echo 'no result line'), first: $(grep -m1 '^ERROR' "$log" || echo 'no error line'), see $log"

@@ -139,12 +139,14 @@ module prs_tb;
   longint words_taken = 0;
   int cut_after_word = -1;
   bit cut_word_taken = 0;
+  bit unknown_tables = 0;               // a read of an undefined entry must give X in every bit
 
   // resets
   longint core_release_cycle = -1;
   bit expect_early_request = 0;
   int early_request_edges = -1;
   longint bist_started [PARTITIONS];
+  longint bist_idle [PARTITIONS];       // IDLE first read as 1 after the start, the drain over
   longint bist_done [PARTITIONS];
 
   // passing bus
@@ -304,8 +306,10 @@ module prs_tb;
       if (reply_current.disables)
         port_forbidden[reply_current.partition] = 1;
       reply_status_count[reply_current.status]++;
-      if (reply_current.opcode == OPCODE_BIST_START && reply_current.status == REPLY_OK)
+      if (reply_current.opcode == OPCODE_BIST_START && reply_current.status == REPLY_OK) begin
         bist_started[reply_current.partition] = cycle;
+        bist_idle[reply_current.partition] = -1;
+      end
       if (cfg_out_stall_after_header && reply_current.words.size() > 1)
         cfg_out_hold = 1;
     end else if (reply_current == null) begin
@@ -318,9 +322,16 @@ module prs_tb;
     if ((cfg_out_data & care) !== (expected & care))
       fail($sformatf("reply word %0d is %h, expected %h (mask %h)", reply_index, cfg_out_data,
                      expected, care));
+    if (unknown_tables && reply_current.opcode == OPCODE_TABLE_READ && reply_index > 0 && care == '0 &&
+        cfg_out_data !== 'x)
+      fail($sformatf("reply word %0d of an undefined entry is %h, expected all X", reply_index,
+                     cfg_out_data));
     if (cfg_out_last !== (reply_index == reply_current.words.size() - 1))
       fail($sformatf("cfg_out_last is %b on reply word %0d of %0d", cfg_out_last, reply_index,
                      reply_current.words.size()));
+    if (reply_current.idle_poll && reply_index == 1 && cfg_out_data[0] === 1'b1 &&
+        model.bist_running[reply_current.partition] && bist_idle[reply_current.partition] < 0)
+      bist_idle[reply_current.partition] = cycle;
     if (reply_current.bist_poll && reply_index == 1) begin
       if (cfg_out_data[2] === cfg_out_data[0])
         fail($sformatf("BIST register %h during a march: busy and done must differ", cfg_out_data));
@@ -444,7 +455,7 @@ module prs_tb;
         pass_nonzero++;
     end
     bus_fell = 0;
-    if (!bus_sync[1]) begin
+    if (!(test_mode ? bus_rst_n : bus_sync[1])) begin
       pass_stage1 = '0;
       pass_stage2 = '0;
     end else begin
@@ -763,6 +774,23 @@ module prs_tb;
       end
     if (status_count[STATUS_WINDOW] < 24)
       fail($sformatf("only %0d vectors with the window status", status_count[STATUS_WINDOW]));
+
+    // window probe: templates and their inverses in both contexts, then one random window
+    for (int variant = 0; variant < PROBE_VARIANTS; variant++) begin
+      header_window_t templates [PARTITIONS];
+      for (int p = 0; p < PARTITIONS; p++) begin
+        templates[p] = maker.random_window();
+        tables[p] = probe_graph(p, variant, templates[p]);
+        send_tables(p);
+      end
+      wait_config();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int i = 0; i < 8; i++)
+          ports[p].offer(i % 4 < 2 ? templates[p] : ~templates[p]);
+        ports[p].offer(maker.random_window());
+      end
+      wait_traffic();
+    end
   endtask
 
   function automatic header_window_t order_packet(int states);
@@ -903,6 +931,10 @@ module prs_tb;
   // address in the first six elements and three per address for each address bit.
   localparam int MARCH_ACCESSES = 256 * 10 + 8 * 256 * 3;
 
+  // The march takes one cycle an access, so it is done within this many cycles more of the
+  // drain's end, which covers the start of the march and the time that a poll takes.
+  localparam int MARCH_SLACK = 100;
+
   function automatic bit any_bist_running();
     for (int p = 0; p < PARTITIONS; p++)
       if (model.bist_running[p])
@@ -946,17 +978,26 @@ module prs_tb;
         send_bist_start(p);
     wait_config();
 
-    // poll each partition, often once its march may end
-    for (int poll = 0; poll < 400 && any_bist_running(); poll++) begin
-      bit near = 0;
+    // IDLE is polled until the drain has ended, and BIST every few cycles from 400 cycles
+    // before the shortest march on. No long wait skips that point, so that a march which
+    // ends early or late is seen to.
+    for (int poll = 0; poll < 600 && any_bist_running(); poll++) begin
+      longint pause = 500;
       for (int p = 0; p < PARTITIONS; p++)
-        if (model.bist_running[p] && cycle - bist_started[p] > MARCH_ACCESSES - 400) begin
-          send_register_read(p, REGISTER_BIST);
-          near = 1;
+        if (model.bist_running[p]) begin
+          longint until_near = bist_started[p] + MARCH_ACCESSES - 400 - cycle;
+          if (bist_idle[p] < 0) begin
+            send_register_read(p, REGISTER_IDLE);
+            until_near = 0;
+          end else if (until_near <= 0) begin
+            send_register_read(p, REGISTER_BIST);
+          end
+          if (until_near < pause)
+            pause = until_near;
         end
       send_register_read(poll % PARTITIONS, REGISTER_CONTROL);
       wait_config();
-      wait_cycles(near ? 4 : 500);
+      wait_cycles(pause < 4 ? 4 : int'(pause));
     end
     for (int p = 0; p < PARTITIONS; p++) begin
       if (model.bist_running[p])
@@ -964,14 +1005,19 @@ module prs_tb;
       else if (bist_done[p] - bist_started[p] < MARCH_ACCESSES)
         fail($sformatf("BIST of partition %0d ended %0d cycles after its start, fewer than %0d",
                        p, bist_done[p] - bist_started[p], MARCH_ACCESSES));
-      $display("BIST of partition %0d seen done %0d cycles after its start", p,
-               bist_done[p] - bist_started[p]);
+      else if (bist_idle[p] < 0 || bist_done[p] - bist_idle[p] > MARCH_ACCESSES + MARCH_SLACK)
+        fail($sformatf("BIST of partition %0d ended %0d cycles after it was seen idle, more than %0d",
+                       p, bist_done[p] - bist_idle[p], MARCH_ACCESSES + MARCH_SLACK));
+      $display("BIST of partition %0d seen done %0d cycles after its start, %0d after it was seen idle",
+               p, bist_done[p] - bist_started[p], bist_done[p] - bist_idle[p]);
       if (ports[p].pending.size() != 0)
         fail($sformatf("port %0d: windows accepted before BIST are still without vectors", p));
     end
 
-    // the march leaves zeros, then the tables are written again
+    // the march leaves zeros and enable clear, then the tables are written again
     for (int p = 0; p < PARTITIONS; p++) begin
+      send_register_read(p, REGISTER_CONTROL);
+      send_register_read(p, REGISTER_START);
       send_table_read(p, 0, builders[p].start_address);
       send_table_read(p, 1, builders[p].ipv4_address);
       send_table_read(p, 0, 0);
@@ -1014,6 +1060,8 @@ module prs_tb;
     wait_cycles(6);
     send_register_read(0, REGISTER_CONTROL);
     send_register_read(0, REGISTER_START);
+    for (int bank = 0; bank < BANKS; bank++)
+      send_table_read(0, bank[0], builders[0].start_address);
     expect_early_request = 1;
     release_core_reset();
     wait_config();
@@ -1039,6 +1087,7 @@ module prs_tb;
     release_core_reset();
     send_register_read(1, REGISTER_BIST);
     send_register_read(1, REGISTER_CONTROL);
+    send_table_read(1, 1, 199);
     wait_config();
     if (model.dropped != 2)
       fail($sformatf("%0d request words dropped after the reset, expected 2", model.dropped));
@@ -1062,6 +1111,33 @@ module prs_tb;
     wait_config();
     configure_all();
     wait_traffic(40000);
+
+    // In test mode the reset port drives the core reset directly, so cfg_in_ready follows
+    // core_rst_n with no clock edge. The clock gates are open then, so no traffic runs.
+    @(negedge core_clk);
+    test_mode = 1;
+    wait_cycles(3);
+    #0.3;
+    core_rst_n = 0;
+    core_reset_taken();
+    check_quiet_soon("0.3 ns after core_rst_n fell in test mode");
+    wait_cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    #0.01;
+    if (cfg_in_ready !== 1'b1)
+      fail($sformatf("cfg_in_ready is %b right after core_rst_n rose in test mode", cfg_in_ready));
+    wait_cycles(3);
+    @(negedge core_clk);
+    test_mode = 0;
+
+    // the tables again, and traffic on every port
+    send_register_read(2, REGISTER_CONTROL);
+    configure_all();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 20; i++)
+        ports[p].offer(maker.mixed());
+    wait_traffic();
   endtask
 
   task automatic test_bus_reset();
@@ -1091,6 +1167,22 @@ module prs_tb;
       send_register_read(round, REGISTER_CONTROL);
     end
     wait_traffic();
+
+    // In test mode the reset port drives the bus reset directly, which the bench's copy of
+    // the stages follows.
+    @(negedge core_clk);
+    test_mode = 1;
+    @(posedge bus_clk);
+    #0.3;
+    bus_rst_n = 0;
+    repeat (4)
+      @(posedge bus_clk);
+    #0.3;
+    bus_rst_n = 1;
+    repeat (4)
+      @(posedge bus_clk);
+    @(negedge core_clk);
+    test_mode = 0;
   endtask
 
   task automatic test_backpressure();
@@ -1267,6 +1359,7 @@ module prs_tb;
       vector_count[p] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
+    unknown_tables = $test$plusargs("unknown_tables");
     $display("test %s, core clock %0.3f ns", test_name, core_period);
 
     // both resets fall before the first clock edge

@@ -268,6 +268,11 @@ package prs_tb_pkg;
       endcase
     endfunction
 
+    function header_window_t random_window();
+      prs_packet packet = new(random);
+      return packet.window();
+    endfunction
+
     // Workload packet: eight labels whose TTL low bits are 01 above the bottom and 00 at it.
     function header_window_t workload();
       prs_packet packet = new(random);
@@ -279,5 +284,54 @@ package prs_tb_pkg;
       return packet.window();
     endfunction
   endclass
+
+  // WINDOW PROBE GRAPH
+  // Sixteen states of length zero, so that each state after the first reads the whole
+  // window again from its context. State k compares the field at its offset with the
+  // same field of a template window and of its inverse, goes on to state k+1 on either,
+  // and ends with the table status on any other value. Three commands of each state
+  // write slots that no other state of the packet writes, and the other two name unused
+  // slots with an offset past the window. Over the five variants the lookups read every
+  // byte of the window, and every command writes every slot.
+  localparam int PROBE_STATES = 16;
+  localparam int PROBE_VARIANTS = 5;
+
+  function automatic int probe_address(int partition, int state);
+    return 128 + 8 * state + partition;
+  endfunction
+
+  function automatic prs_table probe_graph(int partition, int variant, header_window_t template_window);
+    prs_table table_ = new();
+    table_.start = 8'(probe_address(partition, 0));
+    for (int k = 0; k < PROBE_STATES; k++) begin
+      prs_state state = new();
+      int offset = (2 * k + 31 * variant) % (WINDOW_BYTES - 1);
+      bit bank = (k + partition) % 2;
+      next_field_t next = end_packet();
+      if (k < PROBE_STATES - 1)
+        next = goto_state((k + 1 + partition) % 2, probe_address(partition, k + 1));
+
+      state.fixed_length(0);
+      state.lookup(offset, 16'hffff);
+      state.key(0, window_field(template_window, offset), next);
+      state.key(1, window_field(~template_window, offset), next);
+      state.default_next = reserved_op();
+      for (int j = 0; j < COMMANDS_PER_WORD; j++)
+        if (j < 3)
+          state.extract((variant + j) % COMMANDS_PER_WORD, (offset + 21 * j) % (WINDOW_BYTES - 1),
+                        16 * j + k);
+        else
+          state.extract((variant + j) % COMMANDS_PER_WORD, WINDOW_BYTES - 1, j == 3 ? SLOTS : SLOT_UNUSED);
+
+      // the start state in both banks, the others in one
+      if (k == 0) begin
+        table_.place(0, probe_address(partition, k), state);
+        table_.place(1, probe_address(partition, k), state);
+      end else begin
+        table_.place(bank, probe_address(partition, k), state);
+      end
+    end
+    return table_;
+  endfunction
 
 endpackage

@@ -185,7 +185,7 @@ module prs_bist_tb;
       fail("fail not set");
     end else if ((bist[9:8] !== 2'(expect_sram)) || (bist[23:16] !== 8'(expect_address))) begin
       fail($sformatf("reported SRAM %0d address %h, expected SRAM %0d address %h",
-                     bist[9:8], bist[23:16], expect_sram, expect_address));
+                     bist[9:8], bist[23:16], expect_sram, 8'(expect_address)));
     end
 
     // The march leaves the tables at zero and the partition disabled.
