@@ -166,11 +166,13 @@ flat-skew: flat-levels
 	done; \
 	exit $$failed
 
-# Two bad copies of the partition's parasitics, each of which must fail: one leaf clock net
-# left out, which the timing must refuse to read, and the same net made 40 times as
-# resistive, which must break the skew target. FLAT_CASE_TOP=prs_partition runs them on the
-# partition alone.
-FLAT_CASE_NET = clknet_leaf_0_core_clk
+# Two bad copies of the partition's parasitics, each of which must fail: one without the
+# net of an output port, which the timing must refuse to read, and one with a leaf clock net
+# made 40 times as resistive, which must break the skew target. The skew is taken at FF,
+# where the whole cluster met it. FLAT_CASE_TOP=prs_partition runs them on the partition
+# alone.
+FLAT_CASE_PORT_NET = vec_valid
+FLAT_CASE_CLOCK_NET = clknet_leaf_0_core_clk
 FLAT_CASE_SPEF ?= $(FLAT_PARTITION)/6_final.spef
 FLAT_CASE_TOP ?= prs_cluster
 ifeq ($(FLAT_CASE_TOP),prs_partition)
@@ -180,14 +182,14 @@ FLAT_CASE_RUN = $(FLAT_WHOLE) PARTITION_SPEF
 endif
 
 flat-cases: flat-levels
-	tests/cases/flat_bad_spef.sh missing $(FLAT_CASE_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/missing.spef
-	tests/cases/flat_bad_spef.sh resistive $(FLAT_CASE_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/resistive.spef
+	tests/cases/flat_bad_spef.sh missing $(FLAT_CASE_PORT_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/missing.spef
+	tests/cases/flat_bad_spef.sh resistive $(FLAT_CASE_CLOCK_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/resistive.spef
 	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/missing.spef MODE=func CORNER=SS REPORT=$(FLAT_DIR)/cases/missing.txt \
 	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/cases/missing.log 2>&1; \
 	status=$$?; grep '^FLAT ERROR' $(FLAT_DIR)/cases/missing.log; \
-	test $$status -eq 2 && grep -q 'have no parasitics' $(FLAT_DIR)/cases/missing.log || \
+	test $$status -eq 2 && grep -q '^FLAT ERROR: .*parasitics' $(FLAT_DIR)/cases/missing.log || \
 	  { echo "flat-cases: the timing read parasitics with a net missing (exit $$status)"; exit 1; }
-	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/resistive.spef MODE=func CORNER=SS REPORT=$(FLAT_DIR)/cases/resistive.txt \
+	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/resistive.spef MODE=func CORNER=FF REPORT=$(FLAT_DIR)/cases/resistive.txt \
 	  $(FLAT_RUN) scripts/flat_skew.tcl > $(FLAT_DIR)/cases/resistive.log 2>&1; \
 	status=$$?; tail -n 1 $(FLAT_DIR)/cases/resistive.txt; \
 	test $$status -eq 1 && grep -q '^CLOCK SKEW MISSED' $(FLAT_DIR)/cases/resistive.txt || \
@@ -216,6 +218,7 @@ IR_ARGS = --top-def $(IR_TOP_DEF) --partition-def $(IR_PARTITION_RUN)/layout/fin
 .PHONY: flat-ir hot-spots flat-ir-cases hot-spots-cases
 
 flat-ir:
+	@test -f $(IR_TOP_DEF) || { echo "flat-ir: no top layout $(IR_TOP_DEF)"; exit 2; }
 	mkdir -p $(IR_DIR)
 	tclsh scripts/bumps.tcl $(IR_TOP_DEF) > $(IR_DIR)/bumps.toml
 	scripts/flat_ir.py $(IR_ARGS) --feed-points $(IR_DIR)/bumps.toml --out $(IR_DIR) --threads $(IR_THREADS)
@@ -225,6 +228,7 @@ hot-spots:
 
 # Bad inputs made from the inputs above, each of which must fail
 flat-ir-cases:
+	@test -f $(IR_TOP_DEF) || { echo "flat-ir-cases: no top layout $(IR_TOP_DEF)"; exit 2; }
 	mkdir -p $(IR_DIR)/cases
 	tclsh scripts/bumps.tcl $(IR_TOP_DEF) > $(IR_DIR)/cases/bumps.toml
 	tests/cases/ir_bad_inputs.py $(IR_ARGS) --feed-points $(IR_DIR)/cases/bumps.toml --out $(IR_DIR)/cases
