@@ -271,7 +271,7 @@ The specification asks for about 2:1 and 48% utilization, counting standard cell
      - 196 x 98
      - 19,208
 
-The exact outline is set from the first synthesis.
+The exact outline is set from the netlist. The routed partition has a core of 191.16 x 97.47 um in a die of 191.70 x 98.01 um (1.96:1), which its placed cells, taps and SRAMs fill to 48.0% (run partition-route-1). The two action SRAMs stand 1.08 um apart, so that the lowest output pin of the upper one keeps its spacing to the lower one.
 
 A transition SRAM is 84 um tall and blocks M1 to M4, and the partition routes only up to M5, which is vertical. No horizontal wire can cross a column of SRAMs. The SRAMs therefore stand at the east end, from the east edge inward:
 

@@ -46,3 +46,37 @@ proc report_file {name} {
   file mkdir $folder
   file join $folder $name
 }
+
+# EXTRACTION
+# The extractor takes via resistance from the database, where the technology LEF leaves it
+# at zero, so each cut layer first gets the platform's figure (given there in kilohms). V9
+# has none and takes that of V8. Without these, slews on long wires read 0.21 ns where the
+# sign-off's extraction gave 0.36 ns.
+proc cut_resistances {} {
+  set ohms {}
+  set file [open $::wire_rc_tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+      dict set ohms $layer [expr {$value * 1000.0}]
+    }
+  }
+  close $file
+  if {![dict exists $ohms V8]} {
+    error "no via resistances in $::wire_rc_tcl"
+  }
+  if {![dict exists $ohms V9]} {
+    dict set ohms V9 [dict get $ohms V8]
+  }
+  return $ohms
+}
+
+proc set_cut_resistances {} {
+  dict for {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+proc extract_routed {rules} {
+  set_cut_resistances
+  extract_parasitics -ext_model_file $rules
+}

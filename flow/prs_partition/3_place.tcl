@@ -19,9 +19,17 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chain_count $scan_chain_limit $buffer_master [file join $build_dir scan]
 unset_disable_timing [get_ports $scan_enable_port]
 unset_dont_touch [get_nets $scan_enable_port]
-lassign [buffer_scan_enable $scan_enable_port $scan_enable_fanout $scan_enable_buffer] scan_cells scan_nets
+lassign [buffer_scan_enable $scan_enable_port $scan_enable_fanout $scan_enable_buffer \
+  $scan_enable_upper_buffer $scan_enable_upper_fanout] scan_cells scan_nets
 set_dont_touch [get_cells [concat $scan_cells scan_out_buffer_*]]
 set_dont_touch [get_nets $scan_nets]
+
+# The test mode input is held by case analysis too, and gets a tree of the same kind.
+unset_dont_touch [get_nets $test_mode_port]
+lassign [buffer_scan_enable $test_mode_port $scan_enable_fanout $scan_enable_buffer \
+  $scan_enable_upper_buffer $scan_enable_upper_fanout] test_cells test_nets
+set_dont_touch [get_cells $test_cells]
+set_dont_touch [get_nets $test_nets]
 global_connect
 
 global_placement -incremental -timing_driven -density $place_density

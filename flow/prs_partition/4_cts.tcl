@@ -140,34 +140,12 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 report_corners "Clock tree built"
 
-# SCAN ENABLE TREE
-# Placement left the enable tree untouchable. Its far leaves break the slew limit once
-# routed, so repair may size and buffer it here, and it is held again afterwards.
-proc scan_enable_tree {port} {
-  set cells {}
-  set nets {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    lappend nets [$net getName]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend cells [$inst getName]
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  list $cells $nets
-}
-
-lassign [scan_enable_tree $scan_enable_port] scan_cells scan_nets
-unset_dont_touch [get_cells $scan_cells]
-unset_dont_touch [get_nets $scan_nets]
-
 # REPAIR
+# The scan enable tree stays as stitched. Both modes hold the enable by case analysis, so
+# repair sees no slew on it and had sized its buffers down, to 0.38 ns at leaves in the
+# sign-off's timer.
 set buffers_before [count_masters BUF*]
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set buffers_setup [count_masters BUF*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -177,11 +155,6 @@ check_placement
 estimate_parasitics -placement
 puts "Repair: [expr {$buffers_setup - $buffers_before}] buffers net after setup and slew,\
   [expr {$buffers_hold - $buffers_setup}] for hold"
-
-lassign [scan_enable_tree $scan_enable_port] scan_cells scan_nets
-set_dont_touch [get_cells $scan_cells]
-set_dont_touch [get_nets $scan_nets]
-puts "Scan enable: [llength $scan_cells] buffers"
 
 # REPORTS
 report_corners "Clock tree repaired"

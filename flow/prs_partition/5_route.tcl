@@ -69,7 +69,7 @@ save_stage 5_route
 
 # EXTRACTED TIMING
 set spef_file [file join $build_dir 5_route.spef]
-extract_parasitics -ext_model_file $rc_rules
+extract_routed $rc_rules
 write_spef $spef_file
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $spef_file

@@ -35,60 +35,8 @@ proc layout_state {} {
 }
 
 puts [format "ECO: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
-if {[info exists ::env(PNR_SETTINGS)]} {
-  source $::env(PNR_SETTINGS)
-}
-set block [ord::get_db_block]
-set before [layout_state]
-set instances_before [llength [$block getInsts]]
-global_route -start_incremental
 
-# Repair runs only where the extracted wires show a miss. On a clean route it still buffered
-# nets that the global routes showed slow, with weak buffers on long wires, and lost 56 ps.
-with_output_to_variable electrical {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-if {[string trim $electrical] ne ""} {
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-}
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-# Ends that the repair left under the hold margin get one buffer ahead of their pin. A full
-# hold repair here also pads hundreds of ends that meet the margin, and the rerouting of
-# their nets cost up to 70 ps of setup on the reset paths.
-with_output_to_variable hold_ends {
-  report_checks -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -format end
-}
-set hold_pins {}
-foreach line [split $hold_ends \n] {
-  if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
-    lappend hold_pins $pin
-  }
-}
-foreach pin [lsort -unique $hold_pins] {
-  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name hold_eco
-}
-puts "ECO: [llength [lsort -unique $hold_pins]] ends under the hold margin buffered"
-detailed_placement
-
-set touched {}
-dict for {key value} [layout_state] {
-  if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
-  if {[string match pin:* $key]} {
-    lappend touched $value
-    if {[dict exists $before $key]} {
-      lappend touched [dict get $before $key]
-    }
-  } else {
-    foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-  }
-}
-# Nets that the router left with a marker are routed again from scratch too.
+# Nets that the router leaves with a marker are routed again from scratch.
 proc marker_nets {drc_file} {
   set nets {}
   if {[file exists $drc_file]} {
@@ -118,12 +66,121 @@ proc unroute {names} {
   return $count
 }
 
-set touched [concat $touched [marker_nets [report_file 5_route_drc.rpt]]]
-set rerouted [unroute [lsort -unique $touched]]
-global_route -end_incremental
+set block [ord::get_db_block]
 set eco_drc_file [report_file 6_finish_eco_drc.rpt]
-detailed_route -output_drc $eco_drc_file -verbose 1
-puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+if {[llength [info commands routed_repair]]} {
+  # The router's own repair extracts, repairs, routes and extracts again, round by round,
+  # and takes back a round that made timing worse. The OpenROAD round below lost 56 ps on
+  # one run and 67 on another, on nets rerouted round their new buffers.
+  set instances_before [llength [$block getInsts]]
+  set_cut_resistances
+  routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin
+  drt::check_drc -output_file $eco_drc_file
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added by repair on extracted wires"
+} else {
+  set block [ord::get_db_block]
+  set before [layout_state]
+  set instances_before [llength [$block getInsts]]
+  global_route -start_incremental
+
+  # Repair runs only where the extracted wires show a miss. On a clean route it still buffered
+  # nets that the global routes showed slow, with weak buffers on long wires, and lost 56 ps.
+  # Inverters and buffers whose loads see a slew within the margin of the limit are sized up,
+  # which adds no net, and other drivers are left to the repair.
+  proc stronger_cell {master} {
+    if {![regexp {^(INV|BUF)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+      return ""
+    }
+    set best ""
+    set best_size 0
+    foreach candidate [get_lib_cells */${kind}x*_$suffix] {
+      set name [get_name $candidate]
+      if {[regexp "^${kind}x(\[0-9\]+)_$suffix\$" $name -> candidate_size] && $candidate_size >= 2 * $size &&
+          ($best eq "" || $candidate_size < $best_size)} {
+        set best $name
+        set best_size $candidate_size
+      }
+    }
+    return $best
+  }
+
+  set_max_transition [expr {$slew_limit * (100 - $route_slew_margin) / 100.0}] [current_design]
+  with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition $slew_limit [current_design]
+  set resized 0
+  set other_drivers 0
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      incr resized
+    } else {
+      incr other_drivers
+    }
+  }
+  puts "ECO: $resized drivers sized up for slew, $other_drivers others left to repair"
+  with_output_to_variable electrical {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  if {[string trim $electrical] ne ""} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  # Ends that the repair left under the hold margin get one buffer ahead of their pin. A full
+  # hold repair here also pads hundreds of ends that meet the margin, and the rerouting of
+  # their nets cost up to 70 ps of setup on the reset paths.
+  with_output_to_variable hold_ends {
+    report_checks -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -format end
+  }
+  set hold_pins {}
+  foreach line [split $hold_ends \n] {
+    if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+      lappend hold_pins $pin
+    }
+  }
+  foreach pin [lsort -unique $hold_pins] {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name hold_eco
+  }
+  puts "ECO: [llength [lsort -unique $hold_pins]] ends under the hold margin buffered"
+  detailed_placement
+
+  set touched {}
+  dict for {key value} [layout_state] {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match pin:* $key]} {
+      lappend touched $value
+      if {[dict exists $before $key]} {
+        lappend touched [dict get $before $key]
+      }
+    } else {
+      foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+
+  # Nets that the router left with a marker are routed again from scratch too.
+  set touched [concat $touched [marker_nets [report_file 5_route_drc.rpt]]]
+  set rerouted [unroute [lsort -unique $touched]]
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc_file -verbose 1
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+}
 
 # Markers left after the ECO get two more rounds on their own nets.
 for {set round 1} {$round <= 2} {incr round} {
@@ -209,7 +266,7 @@ write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
 
 # EXTRACTED TIMING
 set spef_file [file join $build_dir 6_final.spef]
-extract_parasitics -ext_model_file $rc_rules
+extract_routed $rc_rules
 write_spef $spef_file
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $spef_file

@@ -1,12 +1,11 @@
 # FLOORPLAN
-# The first synthesis gave 3,340 um2 of cells, and scan flops add 490. With 4,213 um2 of
-# SRAMs, 63 of taps and about 130 from placement, 8,230 um2 fill 47% of the core below.
-# The height keeps gaps of about 7 um beside the SRAM columns, because some 230 signals
-# pass through them between the engine channel and the datapath, so the outline is 1.85:1
-# rather than 2:1.
+# The placed netlist of five lanes, with scan flops, the scan enable tree and the repairs of
+# placement, holds 8,940 um2 of cells, taps and SRAMs, which fill 48% of the core below. The
+# height keeps gaps of about 7 um beside the SRAM columns, because some 230 signals pass
+# through them between the engine channel and the datapath, so the outline is 1.96:1.
 set core_margin 0.27
 set core_rows 361
-set core_sites 3330
+set core_sites 3540
 
 # SRAM COLUMNS
 # Columns from the east edge inward: T1 against the edge with its pins to the west, the
@@ -29,8 +28,17 @@ regexp {PARTITION_SCAN_CHAINS\s*=\s*([0-9]+)} [read $package_file] -> scan_chain
 close $package_file
 set scan_chain_limit 400
 set scan_enable_port scan_en
-set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set test_mode_port test_mode
+
+# The router's timer sees the enable as a constant in both modes and gives its tree no
+# slew, so the tree is built strong enough to need no repair. The sign-off's timer read up
+# to 0.38 ns at leaves of a tree of BUFx4 at a fanout of 24 that repair had resized, and
+# 0.44 ns at the inputs of a second level whose parents each drove 16 of them, and 0.32 ns
+# where they drove six.
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_enable_upper_fanout 4
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
 
 # PINS
 # Spans are {first last} in um along the edge, west to east or south to north. Half the scan
@@ -100,6 +108,7 @@ set route_setup_margin 30
 set route_slew_margin 20
 set route_cap_margin 10
 set eco_setup_margin 10
+set slew_limit 320
 set rc_rules [file join $platform_dir rcx_patterns.rules]
 
 # FINISH

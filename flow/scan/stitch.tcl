@@ -323,10 +323,18 @@ proc split_by_location {sinks fanout} {
     [split_by_location [lrange $sinks $cut end] $fanout]
 }
 
-proc buffer_scan_enable {port fanout buffer_master} {
+# Buffers above the leaves may be of a stronger master and drive fewer loads, since each
+# one's loads are spread over the area of its whole group.
+proc buffer_scan_enable {port fanout buffer_master {upper_master ""} {upper_fanout 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set master [$db findMaster $buffer_master]
+  if {$upper_master eq ""} {
+    set upper_master $buffer_master
+  }
+  if {$upper_fanout == 0} {
+    set upper_fanout $fanout
+  }
   set root_net [port_net $port]
 
   set sinks {}
@@ -342,9 +350,9 @@ proc buffer_scan_enable {port fanout buffer_master} {
     set next {}
     set count 0
     foreach group [split_by_location $sinks $fanout] {
-      set name scan_enable_buffer_${level}_$count
+      set name ${port}_buffer_${level}_$count
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block scan_enable_${level}_$count]
+      set net [odb::dbNet_create $block ${port}_${level}_$count]
       set x 0
       set y 0
       foreach sink $group {
@@ -367,6 +375,8 @@ proc buffer_scan_enable {port fanout buffer_master} {
     puts "Scan enable: level $level, $count buffers"
     set sinks $next
     incr level
+    set master [$db findMaster $upper_master]
+    set fanout $upper_fanout
   }
   return [list $cells $nets]
 }
