@@ -2,3 +2,11 @@
 # On the routed partition the setup repair stopped at -13 ps with room to spare, because the
 # router prices area against period. A higher price of period lets it finish the last ends.
 set_opt_config -area_per_period 20
+
+# REPAIR ON EXTRACTED WIRES
+# Times are in the libraries' picoseconds and margins in percent of each limit.
+proc routed_repair {rules setup_margin hold_margin slew_margin cap_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
