@@ -80,3 +80,30 @@ proc extract_routed {rules} {
   set_cut_resistances
   extract_parasitics -ext_model_file $rules
 }
+
+# ECO
+# Masters, places and pin connections of every instance, to tell which nets an edit touched
+proc layout_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set state pin:[$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $state
+}
+
+proc unroute {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}

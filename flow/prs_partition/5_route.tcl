@@ -81,3 +81,59 @@ report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoi
 report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > [report_file 5_route_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 5_route_electrical.rpt]
+
+# SHIFT MODE HOLD
+# Hold from the scan inputs is timed in shift mode alone, which no repair above sees. Ends
+# under the hold margin there get one buffer ahead of their pin, the nets that changed are
+# routed again, and the layout is saved and extracted anew. The session stays in shift mode
+# from here, so the functional figures above are the stage's last.
+set block [ord::get_db_block]
+
+set before [layout_state]
+global_route -start_incremental
+set_mode shift
+read_sdc $shift_sdc_file
+with_output_to_variable shift_hold_ends {
+  report_checks -path_delay min -scenes $hold_corner -slack_max $hold_margin -group_path_count 100 \
+    -endpoint_path_count 1 -format end
+}
+set shift_pins {}
+foreach line [split $shift_hold_ends \n] {
+  if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+    lappend shift_pins $pin
+  }
+}
+set shift_pins [lsort -unique $shift_pins]
+foreach pin $shift_pins {
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name shift_hold_eco
+}
+detailed_placement
+set touched {}
+dict for {key value} [layout_state] {
+  if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+  if {[string match pin:* $key]} {
+    lappend touched $value
+    if {[dict exists $before $key]} {
+      lappend touched [dict get $before $key]
+    }
+  } else {
+    foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set rerouted [unroute [lsort -unique $touched]]
+global_route -end_incremental
+if {[llength $touched]} {
+  detailed_route -output_drc $drc_file -verbose 1
+}
+puts "Shift mode: [llength $shift_pins] ends under the hold margin buffered, $rerouted nets routed again"
+save_stage 5_route
+extract_routed $rc_rules
+write_spef $spef_file
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $spef_file
+}
+report_worst_slack -min -digits 1

@@ -17,23 +17,9 @@ foreach corner [list $setup_corner $hold_corner] {
 }
 
 # TIMING ECO
-# One round of repair runs on the extracted route, for the long nets whose detours the
-# global routes did not show. The wires of every net whose pins were moved, resized or
-# split are removed and routed again.
-proc layout_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set state pin:[$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-  }
-  return $state
-}
-
+# Repair runs on the extracted route, for the long nets whose detours the global routes did
+# not show. The wires of every net whose pins were moved, resized or split are removed and
+# routed again.
 puts [format "ECO: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
 
 # Nets that the router leaves with a marker are routed again from scratch.
@@ -55,16 +41,6 @@ proc marker_nets {drc_file} {
   lsort -unique $nets
 }
 
-proc unroute {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
-}
 
 set block [ord::get_db_block]
 set eco_drc_file [report_file 6_finish_eco_drc.rpt]
