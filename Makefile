@@ -92,19 +92,23 @@ equiv-place: place
 	$(EQUIV) $(LEVEL) $(BUILD_DIR)/3_place.v $(BUILD_DIR)/equiv_place
 
 # CHECKS
-check-floorplan: place
-	DEF=$(BUILD_DIR)/3_place.def $(PNR) scripts/check_floorplan.tcl
+# The checks read the placed layout, or another stage's with CHECK_STAGE=6_final.
+CHECK_STAGE ?= 3_place
+CHECK_TARGET = $(if $(filter 6_final,$(CHECK_STAGE)),finish,place)
 
-SCAN_ARGS = --level $(LEVEL) --netlist $(BUILD_DIR)/3_place.v
+check-floorplan: $(CHECK_TARGET)
+	DEF=$(BUILD_DIR)/$(CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl
+
+SCAN_ARGS = --level $(LEVEL) --netlist $(BUILD_DIR)/$(CHECK_STAGE).v
 ifeq ($(LEVEL),prs_cluster)
 SCAN_ARGS += --extra $(firstword $(wildcard build/prs_partition/6_final.v) build/prs_partition/3_place.v)
 endif
 
-check-targets: place
-	DEF=$(BUILD_DIR)/3_place.def $(PNR) -threads 1 scripts/check_targets.tcl
+check-targets: $(CHECK_TARGET)
+	DEF=$(BUILD_DIR)/$(CHECK_STAGE).def $(PNR) -threads 1 scripts/check_targets.tcl
 
-scan-shift: place
-	ODB=$(BUILD_DIR)/3_place.odb VERILOG=$(BUILD_DIR)/3_place.v $(PNR) scripts/write_netlist.tcl
+scan-shift: $(CHECK_TARGET)
+	ODB=$(BUILD_DIR)/$(CHECK_STAGE).odb VERILOG=$(BUILD_DIR)/$(CHECK_STAGE).v $(PNR) scripts/write_netlist.tcl
 	scripts/run_scan_shift.sh $(SCAN_ARGS)
 
 # FLAT TIMING AND CLOCK SKEW
@@ -247,11 +251,10 @@ early:
 ci:
 	scripts/ci.sh
 
+# Both levels to GDS with their hand-off views, the sign-off command at each level, then the
+# project's own checks on the final layouts
 signoff:
-	$(MAKE) finish LEVEL=prs_partition
-	$(MAKE) finish LEVEL=prs_cluster
-	signoff run signoff/prs_partition.toml
-	signoff run signoff/prs_cluster.toml
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)
