@@ -32,13 +32,32 @@ proc strap_shift {} {
   return [expr {($width + $spacing) / 2.0}]
 }
 
-# One feed point a bump, on the M9 strap of its own net
+# Feed points of a bump: its pad's footprint over the M9 straps of its own net that lie
+# wholly under the pad, on each strap at every feed step along it. One point at the strap
+# centre alone read about twice the drop, because M9 is thin and the whole pad feeds it.
+set feed_step 2.0
+
 proc feed_points {die_width die_height} {
+  lassign $::bump_straps width spacing pitch
+  set half [expr {$::bump_pad / 2.0}]
   set points {}
   foreach site [bump_sites $die_width $die_height] {
     lassign $site net x y
-    set x [expr {$net eq "VDD" ? $x - [strap_shift] : $x + [strap_shift]}]
-    lappend points [list $net M9 $x $y]
+    set first [expr {$net eq "VDD" ? $x - [strap_shift] : $x + [strap_shift]}]
+    set straps {}
+    for {set k -2} {$k <= 2} {incr k} {
+      set centre [expr {$first + $k * $pitch}]
+      if {abs($centre - $x) + $width / 2.0 <= $half} {
+        lappend straps $centre
+      }
+    }
+    set count [expr {int($::bump_pad / $::feed_step)}]
+    foreach centre $straps {
+      for {set step 0} {$step < $count} {incr step} {
+        set along [expr {$y - $half + ($step + 0.5) * $::feed_step}]
+        lappend points [list $net M9 $centre $along]
+      }
+    }
   }
   return $points
 }
