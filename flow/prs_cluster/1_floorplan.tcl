@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scan swap.tcl]
 
 # DESIGN
 open_top_netlist
@@ -42,9 +43,11 @@ set die_height [expr {$die_y / double($dbu)}]
 puts [format "Die %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height \
   [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
 
+# The rows stop one row short of the south and north edges. Rails on the die edge stick out
+# half their width, and the router counts their cut-back slivers and vias as violations.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $tracks_tcl
 
 # PARTITIONS
@@ -234,8 +237,7 @@ for {set bit 0} {$bit < $beat_bits} {incr bit} {
     lappend vector_ports "vec_data\[$port_bit\]"
   }
 }
-lappend vector_ports {*}[ports_like vec_status*] {*}[ports_like vec_port*] \
-  {*}[ports_like vec_valid] {*}[ports_like vec_ready]
+lappend vector_ports {*}[ports_like vec_status*] {*}[ports_like vec_port*] {*}[ports_like vec_valid]
 set count [llength $vector_ports]
 set rows [llength $row_y]
 for {set index 0} {$index < $count} {incr index} {
@@ -244,6 +246,11 @@ for {set index 0} {$index < $count} {incr index} {
   set want [expr {[lindex $row_y $row] + $along - $row * $height}]
   put_pin [lindex $vector_ports $index] $vector_layer east [claim_track $vector_layer east $want]
 }
+
+# vec_ready enables the clock gates of the output and skid registers, which stand in the
+# middle of the east strip and are clocked about 300 ps ahead of their registers. At the
+# north end of the edge its path to them missed by 27 ps.
+put_pin vec_ready $vector_layer east [claim_track $vector_layer east [expr {$die_y / 2}]]
 
 # Passing bus: bit i leaves the north edge straight above where it enters on the south edge
 set pass_bits [llength [ports_like pass_in*]]
@@ -303,6 +310,11 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   error "ports without a pin: [lrange $unplaced 0 20]"
 }
+
+# SCAN FLOPS
+# The two stages of each reset synchronizer have asynchronous set and clear, so they have no
+# scan twin and stay out of the chains.
+swap_scan_flops $scan_enable_port $inverter_master
 
 # REPORT
 report_design_area

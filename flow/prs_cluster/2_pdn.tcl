@@ -49,6 +49,30 @@ add_pdn_connect -grid partition -layers {M5 M6}
 # Untrimmed, so that the bumps of the outer rows keep the M9 strap under them
 pdngen -skip_trim
 
+# The straps end a few nanometres past the die, which the router counts as violations, so
+# each is cut back to the die edge.
+set die [$block getDieArea]
+set clipped 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 != [$box xMin] || $y1 != [$box yMin] || $x2 != [$box xMax] || $y2 != [$box yMax]} {
+        odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr clipped
+      }
+    }
+  }
+}
+puts "Straps cut back to the die edge: $clipped"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scan stitch.tcl]
 
 # DESIGN
 open_top_stage 2_pdn
 apply_top_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 
 # STRIPS
@@ -120,17 +121,35 @@ fence north [concat $config_registers $pass_north [logic_before [concat \
 # SEED PLACEMENT
 global_placement -density $place_density
 
-# Each passing stage register stands under its own pin
+# Each passing stage register stands under its own pin, in the rows along the die edge, in
+# turn over a few of them. The rows next to the partitions stay free for the vector
+# repeaters.
+set row_step [expr {round($row_height * $dbu)}]
+set index 0
 foreach {bit south north} $pass_stages {
+  set rows [expr {1 + $index % $pass_stage_rows}]
+  incr index
   foreach inst [list $south $north] port [list "pass_in$bit" "pass_out$bit"] {
     set pin [[$block findBTerm $port] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
-    $inst setLocation $x [lindex [$inst getLocation] 1]
+    set y [expr {$inst eq $south ? $rows * $row_step : [$die yMax] - ($rows + 1) * $row_step}]
+    $inst setLocation $x $y
+  }
+}
+
+# A cell added inside a strip's region joins its group, or the legalizer pushes it out.
+proc join_region {inst x y} {
+  foreach group [$::block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      $group addInst $inst
+      return
+    }
   }
 }
 
 # PORT BUFFERS
-# A port buffer joins the region of its pin's strip, or the legalizer pushes it out.
+# The buffers of the top's own scan outputs are left out, because stitching replaces them.
 estimate_parasitics -placement
 buffer_ports
 set port_buffers {}
@@ -139,21 +158,16 @@ foreach bterm [$block getBTerms] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
     continue
   }
+  if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain] && $chain >= $scan_first_port} {
+    continue
+  }
   set inst [[lindex [$net getITerms] 0] getInst]
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   lappend port_buffers $inst
   set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  foreach group [$block getGroups] {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      $group addInst $inst
-      break
-    }
-  }
+  join_region $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
 }
 
 # BUS REPEATERS
@@ -225,10 +239,15 @@ foreach {name place} $partition_places {
   # own driver is weak. In the west column it repeats again in the vertical channel, at
   # the height of the registers that it feeds, which the seed placement lines up with the
   # output pins of that bit. In the east column repair buffers the rest of the way.
+  # They stand in a few rows, in turn, because one row under the pins has room for about
+  # half of them.
   set pin_y [expr {([$box yMin] / double($dbu)) - $partition_halo - $row_height}]
+  set index 0
   foreach pin $outputs {
     set x [expr {[iterm_centre $name $pin x] / double($dbu)}]
-    lassign [repeat_net [pin_net $name/$pin] $x $pin_y vector] feed wire
+    set y [expr {$pin_y - ($index % $vector_repeater_rows) * $row_height}]
+    incr index
+    lassign [repeat_net [pin_net $name/$pin] $x $y vector] feed wire
     lappend held_nets $feed
     if {$column == 0} {
       set heights [lmap cell [get_fanout -from [get_pins $name/$pin] -endpoints_only -only_cells] {
@@ -259,16 +278,31 @@ foreach {bit south north} $pass_stages {
   }
   lappend held_nets $net
 }
+foreach inst $repeaters {
+  join_region $inst {*}[$inst getLocation]
+}
 puts "Bus repeaters: [llength $repeaters], held nets: [llength [lsort -unique $held_nets]]"
 
 # RESET SYNCHRONIZERS
-set reset_syncs [registers_matching $reset_sync_pattern]
-if {[llength $reset_syncs] == 0} {
-  error "no reset synchronizer matches $reset_sync_pattern"
-}
+set reset_syncs {}
 set middle_y [expr {([lindex $row_boxes 0 0] + [lindex $row_boxes end 1]) / 2}]
-foreach inst $reset_syncs {
-  $inst setLocation [expr {round($channel_x * $dbu)}] $middle_y
+foreach {sync place} $reset_sync_places {
+  set insts [registers_matching "^$sync\[./\]"]
+  if {[llength $insts] == 0} {
+    error "no registers of reset synchronizer $sync"
+  }
+  if {$place eq "channel"} {
+    set x [expr {round($channel_x * $dbu)}]
+    set y $middle_y
+  } else {
+    set pin [[$block findBTerm $place] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {($high + [$die yMax]) / 2}]
+  }
+  foreach inst $insts {
+    $inst setLocation $x $y
+  }
+  lappend reset_syncs {*}$insts
 }
 
 detailed_placement
@@ -281,6 +315,10 @@ foreach inst $held {
 set_dont_touch [get_nets [lsort -unique $held_nets]]
 
 # GLOBAL PLACEMENT
+# The scan enable gets its tree once the flops are placed. Until then its net is kept from
+# repair, which would otherwise buffer it to thousands of flops with no regard for where
+# they go.
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -density $place_density
 
 # The merge has moved, so each vector repeater in the channel goes halfway between the
@@ -302,12 +340,37 @@ foreach inst $vector_repeaters {
   $inst setLocation [lindex [$inst getLocation] 0] [expr {($driver_y + $load_y) / 2}]
 }
 
-# REPAIR
+# REGIONS DROPPED
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# SCAN CHAINS
+# The chains are stitched on the final global placement, after the regions are gone, so that
+# the scan buffers stand beside their flops. A passing stage's output is a held bus wire, and
+# the next scan input joins it, so the hold is lifted while the chains are stitched.
+set held_nets [get_nets [lsort -unique $held_nets]]
+unset_dont_touch $held_nets
+stitch_scan_chains $scan_chain_plan $scan_chain_limit $buffer_master [file join $build_dir scan] \
+  $scan_first_port
+set_dont_touch $held_nets
+set scan_inputs {}
+for {set port $scan_first_port} {$port < $scan_first_port + [tcl::mathop::+ {*}[dict values $scan_chain_plan]]} {incr port} {
+  set pin [[$block findBTerm "scan_in\[$port\]"] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {[$pin yMin] / double($dbu) - $row_height}]
+  set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [get_ports "scan_in\[$port\]"]] \
+    -location [list $x $y] -buffer_name scan_in_buffer_$port -net_name scan_in_wire_$port]
+  lappend scan_inputs [get_full_name $buffer]
+}
+unset_dont_touch [get_nets $scan_enable_port]
+lassign [buffer_scan_enable $scan_enable_port $scan_enable_fanout $scan_enable_buffer] scan_cells scan_nets
+set_dont_touch [get_cells [concat $scan_cells $scan_inputs scan_out_buffer_*]]
+set_dont_touch [get_nets $scan_nets]
+
+# REPAIR
 estimate_parasitics -placement
 repair_design
 

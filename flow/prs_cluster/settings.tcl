@@ -11,6 +11,9 @@ proc view_file {variable default} {
 }
 set partition_lef [view_file PARTITION_LEF build/prs_partition/abstract/prs_partition.lef]
 set partition_lib [view_file PARTITION_LIB build/prs_partition/abstract/prs_partition_ss.lib]
+set partition_libs [dict create \
+  SS $partition_lib \
+  FF [view_file PARTITION_LIB_FF build/prs_partition/abstract/prs_partition_ff.lib]]
 
 proc open_top_netlist {} {
   read_lef $::tech_lef
@@ -26,6 +29,17 @@ proc open_top_netlist {} {
 proc open_top_stage {stage} {
   open_stage $stage
   read_liberty $::partition_lib
+}
+
+# Setup at the slow corner and hold at the fast one, each with the partition's own view
+proc open_top_corners {stage} {
+  define_corners $::setup_corner $::hold_corner
+  foreach corner [list $::setup_corner $::hold_corner] {
+    foreach lib [concat [dict get $::liberty_files $corner] [list [dict get $::partition_libs $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [file join $::build_dir $stage.odb]
 }
 
 # New cells of the top are RVT and LVT. SLVT is kept back for closing timing later.
@@ -74,9 +88,30 @@ set partition_places {
 set merge_pattern {^u_vector_merge[./]}
 set config_pattern {^u_config_unit[./]}
 
-# The reset synchronizers feed every strip and partition, so they stand in the middle of
-# the vertical channel.
-set reset_sync_pattern {^u_(core|bus)_reset_sync[./]}
+# Each reset synchronizer stands at a port's pin or in the middle of the vertical channel. Every
+# gate of the core reset lies south of core_rst_n, so a synchronizer right under that pin puts
+# each gate at the shortest distance from the port through it. The bus reset reaches both
+# passing stages, at the south and north edges, from the middle of the channel.
+set reset_sync_places {u_core_reset_sync core_rst_n u_bus_reset_sync channel}
+
+# SCAN
+# The partitions' chains pass through on the first scan ports. The top's own chains follow,
+# those of core_clk first and then those of bus_clk, each chain in one domain.
+set package_file [open rtl/prs_pkg.sv]
+set package_text [read $package_file]
+close $package_file
+foreach name {PARTITIONS PARTITION_SCAN_CHAINS TOP_CORE_SCAN_CHAINS TOP_BUS_SCAN_CHAINS} {
+  if {![regexp "$name\\s*=\\s*(\[0-9\]+)" $package_text -> value]} {
+    error "no $name in rtl/prs_pkg.sv"
+  }
+  set package($name) $value
+}
+set scan_first_port [expr {$package(PARTITIONS) * $package(PARTITION_SCAN_CHAINS)}]
+set scan_chain_plan [list {core_clk rise} $package(TOP_CORE_SCAN_CHAINS) {bus_clk rise} $package(TOP_BUS_SCAN_CHAINS)]
+set scan_chain_limit 400
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # PINS
 # Centre of a partition pin in database units, along x or y
@@ -131,7 +166,61 @@ proc strap_set {layer} {
 
 # PLACEMENT
 set place_density 0.55
+set signal_layers M2-M7
+set clock_layers M4-M7
+set vector_repeater_rows 8
+set pass_stage_rows 3
 
 # A fan-out limit has repair build trees for the synchronized resets. Without one, the
 # reset nets of the passing stages got long chains of buffers and missed by up to 180 ps.
 set max_fanout 24
+
+# CLOCK TREE
+# Each partition's clock pin is a sink of the core tree with the insertion delay that its
+# view gives (max_clock_tree_path), so the tree clocks the partitions' registers together
+# with the top's own. The skew bound keeps room under the 100 ps that both levels share.
+set hold_corner FF
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 40
+
+# Bus repeaters with more wire than this ahead of them (um)
+set long_wire 60
+set long_wire_repeater BUFx16f_ASAP7_75t_R
+set free_wire 200
+
+# RESET TREES
+set reset_synchronizers {u_core_reset_sync u_bus_reset_sync}
+set reset_fanout 12
+set reset_leaf_buffer BUFx4f_ASAP7_75t_R
+set reset_trunk_buffer BUFx12f_ASAP7_75t_R
+set removal_buffers 4 ;# ahead of the synchronizers, for removal in shift mode
+
+# REPAIR
+set late_port_buffer BUFx12f_ASAP7_75t_R
+set setup_margin 5
+set slew_margin 20
+set hold_margin 6
+set hold_buffer_percent 30
+
+
+# ROUTING
+# Global routing keeps a tenth of M2 to M5 and a twentieth of M6 and M7 in reserve for the
+# detailed router. With a quarter held back everywhere, as in the partition, the channel
+# mouths on the east strip overflowed by up to 59 tracks. M6 and M7 carry the long buses
+# over the partitions on straight tracks with few vias.
+set route_adjustments {M2-M5 0.1 M6-M7 0.05}
+set route_setup_margin 10
+set rc_rules [file join $platform_dir rcx_patterns.rules]
+
+# FINISH
+# The filler placer matches each gap's threshold implant, so every flavor needs its own.
+set decap_cells {}
+set filler_cells {}
+foreach vt $vt_flavors {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set partition_gds [view_file PARTITION_GDS build/prs_partition/6_final.gds]

@@ -1,0 +1,220 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# DESIGN
+open_top_corners 5_route
+set ::clock_tree_built 1
+apply_top_constraints
+set block [ord::get_db_block]
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner [file join $build_dir 5_route.spef]
+}
+
+proc report_corners {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -scenes $::setup_corner -format end -group_path_count 5 -digits 1
+  report_checks -path_delay min -scenes $::hold_corner -format end -group_path_count 5 -digits 1
+}
+
+# TIMING ECO
+# Where the extracted route misses, one round of repair runs on it. The wires of every net
+# whose pins were moved, resized or split are removed and routed again.
+proc layout_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set state pin:[$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  return $state
+}
+
+# Nets that earlier stages held, bus wires and the scan enable tree, are opened to this
+# repair where they break the slew or load limit. Opened all at once, the bus wires took
+# 3,000 buffers against their length, and the detours around the partitions cost 240 ps.
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set found [get_pins -quiet $pin]
+    if {[llength $found] == 0} {
+      set found [get_ports -quiet $pin]
+    }
+    foreach object $found {
+      set net [get_nets -quiet -of_objects $object]
+      if {[llength $net]} {
+        lappend names [get_full_name $net]
+      }
+    }
+  }
+  lsort -unique $names
+}
+
+report_corners "Detailed route, extracted"
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+with_output_to_variable violations {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set slew_violations [regexp -all {VIOLATED} $violations]
+puts "ECO: setup slack [worst_slack -max], hold slack [worst_slack -min], $slew_violations slew and load violations"
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations} {
+  set before [layout_state]
+  set instances_before [llength [$block getInsts]]
+  set opened {}
+  foreach name [violating_nets $violations] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend opened $name
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] setDoNotTouch 0
+        }
+      }
+    }
+  }
+  puts "ECO: [llength $opened] held nets opened to repair"
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  detailed_placement
+
+  set touched {}
+  dict for {key value} [layout_state] {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match pin:* $key]} {
+      lappend touched $value
+      if {[dict exists $before $key]} {
+        lappend touched [dict get $before $key]
+      }
+    } else {
+      foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [report_file 6_finish_eco_drc.rpt] -verbose 1
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+}
+
+# FILL
+# Decaps take the wider gaps and fillers the rest, so every row is filled.
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+
+proc drc_markers {file} {
+  detailed_route -check_only -output_drc $file
+  set report [open $file]
+  set text [read $report]
+  close $report
+  return [regexp -all -line {^violation} $text]
+}
+
+# Decaps that break a rule against the routed wires give way to plain fillers.
+set drc_file [report_file 6_finish_drc.rpt]
+set markers [drc_markers $drc_file]
+set offending {}
+set report [open $drc_file]
+foreach line [split [read $report] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    foreach inst [$block getInsts] {
+      if {![string match DECAP* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[ord::dbu_to_microns [$box xMin]] <= $x1 && [ord::dbu_to_microns [$box xMax]] >= $x0 &&
+          [ord::dbu_to_microns [$box yMin]] <= $y1 && [ord::dbu_to_microns [$box yMax]] >= $y0} {
+        lappend offending $inst
+      }
+    }
+  }
+}
+close $report
+set offending [lsort -unique $offending]
+foreach inst $offending {
+  odb::dbInst_destroy $inst
+}
+if {[llength $offending]} {
+  filler_placement $filler_cells
+}
+puts "Fill: $markers DRC markers after fill, [llength $offending] decaps replaced by fillers"
+if {[llength $offending]} {
+  set markers [drc_markers $drc_file]
+}
+puts "Final layout: $markers DRC markers"
+
+# SUPPLIES
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# FINAL LAYOUT
+# The stage runner looks for the stage's own database, and the hand-off reads 6_final.
+save_stage 6_final
+write_db [file join $build_dir 6_finish.odb]
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals [lsearch -all -inline -not -regexp \
+      [lmap term [$master getMTerms] { $term getSigType }] {POWER|GROUND}]
+    if {![llength $signals]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+
+# EXTRACTED TIMING
+set spef_file [file join $build_dir 6_final.spef]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $spef_file
+}
+report_corners "Final, extracted"
+report_clock_skew -include_internal_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_finish_electrical.rpt]
+
+# GDS
+# The layout streams with the kit's cells and the partition's own GDS.
+set gds_file [file join $build_dir 6_final.gds]
+exec klayout -zz -r [file join [file dirname [info script]] merge_gds.py] \
+  -rd def_file=[file join $build_dir 6_final.def] -rd gds_file=$gds_file \
+  -rd partition_lef=$partition_lef -rd partition_gds=$partition_gds >@ stdout 2>@ stderr
+
+# PICTURE
+exec env QT_QPA_PLATFORM=offscreen PARTITION_LEF=$partition_lef \
+  DEF=[file join $build_dir 6_final.def] IMAGE=[file join $build_dir 6_final.png] \
+  openroad -exit -no_splash [file join [file dirname [info script]] picture.tcl] >@ stdout 2>@ stderr
+
