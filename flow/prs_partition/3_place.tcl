@@ -32,7 +32,15 @@ set_dont_touch [get_cells $test_cells]
 set_dont_touch [get_nets $test_nets]
 global_connect
 
+# The scan output buffers stand at their ports, and are held there while the flops move.
+set port_buffers [lmap cell [get_cells scan_out_buffer_*] { [ord::get_db_block] findInst [get_full_name $cell] }]
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
 global_placement -incremental -timing_driven -density $place_density
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

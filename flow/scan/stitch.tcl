@@ -212,6 +212,17 @@ proc free_output_port {name} {
   return $net
 }
 
+# Centre of a port's first pin, moved 2 um inside the core
+proc port_location {name} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  list $x $y
+}
+
 proc place_near {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -284,11 +295,13 @@ proc stitch_scan_chains {chain_plan chain_limit buffer_master record_folder {fir
         incr position
       }
 
-      # A buffer keeps the port wire off the last flop's functional output.
+      # A buffer at the port keeps the outside load off the last flop's functional output.
+      # The wire from the flop to it is left to repair: a buffer beside the flop drove the
+      # whole wire to the port with up to 0.43 ns of slew, out of repair's reach.
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] scan_out_buffer_$index]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect [free_output_port "scan_out\[$index\]"]
-      lassign [lindex $members end] last x y
+      lassign [port_location "scan_out\[$index\]"] x y
       place_near $buffer $x $y
 
       puts $summary "$index\tscan_in\[$index\]\tscan_out\[$index\]\t$position\t[expr {$position % 2}]\t$domain"
