@@ -1052,3 +1052,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+modes = ["func"]
+reason = "core reset synchronizer: asserts at once and releases on the second core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["bus_rst_n"]
+to = ["u_bus_reset_sync.u_first", "u_bus_reset_sync.u_second"]
+modes = ["func"]
+reason = "bus reset synchronizer: asserts at once and releases on the second bus_clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "The raw core reset clears the synchronizer at once and gates every port handshake, as the interface specification's section on resets states, so no transfer is taken from the moment it falls. Registers that it reaches this way are held in reset by the synchronized reset until its release two edges after core_rst_n rises, which is synchronous."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func"]
+reason = "Scan inputs carry data in shift mode alone. In the functional mode scan_en is held at 0, so the partitions' scan flops take their functional inputs."
