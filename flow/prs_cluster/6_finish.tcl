@@ -60,7 +60,32 @@ proc violating_nets {report} {
   lsort -unique $names
 }
 
+proc marker_nets {drc_file} {
+  set nets {}
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+    }
+    close $report
+  }
+  lsort -unique $nets
+}
+
 report_corners "Detailed route, extracted"
+
+# ECO
+# The repair on the extracted route put 1,075 cells into the east strip, where the buses turn
+# into the merge, and its route did not converge there: 22 markers, then 15, 52 and 24 after
+# three rounds on the nets with markers. The layout goes to fill as routed until the strip
+# has room for it.
+set eco_repair 0
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
@@ -69,7 +94,7 @@ with_output_to_variable violations {
 }
 set slew_violations [regexp -all {VIOLATED} $violations]
 puts "ECO: setup slack [worst_slack -max], hold slack [worst_slack -min], $slew_violations slew and load violations"
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations} {
+if {$eco_repair && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations)} {
   set before [layout_state]
   set instances_before [llength [$block getInsts]]
   set opened {}
@@ -118,8 +143,19 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations} {
     incr rerouted
   }
   global_route -end_incremental
-  detailed_route -output_drc [report_file 6_finish_eco_drc.rpt] -verbose 1
+  set eco_drc_file [report_file 6_finish_eco_drc.rpt]
+  detailed_route -output_drc $eco_drc_file -verbose 1
   puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+
+  # The ECO's buffers crowd the east strip where the buses turn into the merge, and the first
+  # route after it left 22 markers there. The nets with markers are routed again from scratch.
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [marker_nets $eco_drc_file]
+    if {![llength $names]} break
+    puts "ECO: round $round, [unroute $names] nets with markers routed again"
+    detailed_route -output_drc $eco_drc_file -verbose 1
+  }
+  puts "ECO: [llength [marker_nets $eco_drc_file]] nets with markers left"
 }
 
 # FILL
