@@ -25,7 +25,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with no overflow on M4 or M6 and the M6 use reported for each row. No such run exists yet.
+     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none.
      - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
@@ -61,20 +61,20 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The kit's SRAM models OR each write into the old word and start at X. Rewriting a next state of 0x2A as 0x15 stores 0x3F, and a march on a healthy SRAM fails, which makes a test with a faulty SRAM worthless.
      - major
      - The project has its own models of both macros, with the same ports, plain overwrite, and X on the read port when not enabled. The RTL uses read data only in the cycle after it requested it.
-     - ``scripts/run_sram_model.sh`` (write ones, then zeros, read zeros). ``scripts/run_bist_fault.sh`` (BIST passes with the healthy model and reports the failing SRAM and address with faulty ones, in a partition and in the whole cluster). Its ``--netlist`` option runs the partition cases on a netlist, which has not yet been done on a final one.
-     - open until the run on the final netlist
+     - ``scripts/run_sram_model.sh`` (write ones, then zeros, read zeros). ``scripts/run_bist_fault.sh`` (BIST passes with the healthy model and reports the failing SRAM and address with faulty ones, in a partition and in the whole cluster). Its ``--netlist`` option runs the partition cases on the final netlist, where the healthy case and all 11 fault cases pass (``make signoff``).
+     - closed
    * - DR-9
      - The top's named structures come to about 14,500 cells before the configuration unit, the clock tree and repair (about 5,000 port buffers, 6,200 merge flops), against 13,000 planned. A partition's 424 SRAM inputs need 63 ps of hold at FF against about 47 ps from their flops, some 400 to 1,000 hold buffers with no room left for them.
      - minor
      - The top's planned size is corrected after the first synthesis. Room for hold buffers is left beside the SRAM pins.
-     - First synthesis of each level, with its cell count in ``runs/synthesis-lanes.rst``. The partition's hold repair count is not yet reported.
-     - open
+     - First synthesis of each level, with its cell count in ``runs/synthesis-lanes.rst``. The partition's clock tree stage reports its hold repair: 3,907 buffers in the functional mode and 164 in shift mode, most of them on the input ports, whose minimum budget is zero, and the partition routes with 48% placed utilization and no marker (``runs/partition-route-1.rst``).
+     - closed
    * - DR-10
      - The claim was that ``hdrN_ready`` and a functional ``scan_out`` cannot meet their output budgets once 300 to 400 ps of clock insertion delay is counted.
      - not adopted
      - None. Port budgets count from the mean clock arrival at the registers, which cancels insertion delay and leaves only the spread about the mean, within the 100 ps skew. The part that held was adopted: scan ports get no functional budget and are timed in ``shift``.
-     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``. Not yet run on a routed layout.
-     - open
+     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``, on the routed layouts: ``hdrN_ready`` and the scan outputs meet their budgets at both levels (runs partition-route-1 and top-route-2). At the top the input ``vec_ready`` misses by 44 ps on its way to the merge's clock gates, which is listed in ``signoff/pending``.
+     - closed
    * - DR-11
      - Software clears ``enable`` on a busy partition and then starts a BIST. A cleared ``enable`` also kept the SRAMs unread, so the accepted packets stopped in their contexts and the BIST waited for a drain that never came.
      - major

@@ -646,8 +646,10 @@ The interface specification comes first, then a reference model in ``model/`` th
      - table writes and reads during traffic, to entries that packets in flight read
    * - ``+test=bist_traffic``
      - BIST started during traffic and after ``enable`` was cleared, requests during the BIST, status reads
-   * - ``+test=resets``
-     - each reset alone in mid-traffic, between two words of a configuration packet and during a reply, with an access in the first cycle after it
+   * - ``+test=core_reset``
+     - the core reset alone in mid-traffic, between two words of a configuration packet and during a reply, with an access in the first cycle after it, and once in test mode
+   * - ``+test=bus_reset``
+     - the bus reset alone with the passing bus toggling, with a word in the first cycle after it, and once in test mode
    * - ``+test=backpressure``
      - ``vec_ready`` and ``cfg_out_ready`` low in patterns, with contexts finishing into a full output
    * - ``+test=errors``
@@ -659,16 +661,33 @@ Short scripts of the project cover what the sign-off command does not:
 - a short four-state simulation in which no control output is unknown after reset, or while ``core_rst_n`` is held low with the clock stopped
 - a test of the SRAM models: write ones and then zeros to one entry and read zeros, and read X after a write
 - a BIST run with a faulty SRAM model, on the RTL and on the final netlist, which must report the failing SRAM and address
+- a four-state run of ``+test=core_reset`` with SRAM models that lose every word at a core reset, in which tables read back unknown until software reloads them
 - flat timing across the hierarchy at both corners
 - the flat IR analysis at 1.25 times the virus power and its hot-spot map in 20 x 20 um bins
 - the SLVT share at each level
 - a check in CI that holds the placed design and the flow's settings to the floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, routing layers
 
-The rest is the ``signoff`` command, configured in ``signoff/`` for each level and run on the partition first and then on the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with extracted parasitics, port budgets and skew, electrical limits, the layout, the grid and its static drop, DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs the command and those scripts. CI runs ``signoff run --only lock,design,bench``, the flow of the partition through global placement with ``signoff run --early`` at each level, and the floorplan check.
+The rest is the ``signoff`` command, configured in ``signoff/`` for each level and run on the partition first and then on the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with extracted parasitics, port budgets and skew, electrical limits, the layout, the grid and its static drop, DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs the command and those scripts. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at each level, the project's own function tests with their bad inputs, the flow of the partition through global placement with ``signoff run --early`` at each level, and the floorplan check.
 
 The findings of the design review and the test or run that covers each are kept in "Design review of the parser cluster".
 
 Status
 ------
 
-The RTL is not frozen yet, and some units are still being written. The sizes in this plan are estimates until the first synthesis. The bench runs and the scripts named under "Verification" do not exist yet.
+The RTL is frozen at commit ``57015a2``, the last change to ``rtl/``. The first full pass of both levels to GDS and sign-off called for no RTL change: every fault it found had its cause in the flow, as the run records say. From here on an RTL change needs a reason from a report, a review or a failing test, and the partition outline below joins the specification's limits.
+
+.. list-table:: Sizes at the freeze (runs partition-route-1, run 6, and top-route-2)
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - standard-cell area (um2)
+     - utilization
+   * - ``prs_partition``
+     - 191.70 x 98.01
+     - 5,385
+     - 48.0% placed, 51.6% final, of a 191.16 x 97.47 um core
+   * - ``prs_cluster``
+     - 425.41 x 348.03
+     - 9,085 of its own, 164,744 cells over all levels
+     - 82.6% with the partitions, of a 425.41 x 347.49 um core

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Figures at SS with 5% derate and 30 ps uncertainty, ideal clocks before the tree.
+One row per run that reached a stage. Figures at SS with 5% derate and 30 ps uncertainty, ideal clocks before the tree; hold at FF. Sign-off rows give the sign-off command's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,91 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      -
      - 140,156 die
      - ``top-placement-1.rst``
+   * - partition-route-1, run 1
+     - ``b720dd2``
+     - prs_partition
+     - sign-off, whole
+     - -13.1
+     - -26.2
+     - +6.5
+     - 298 (global route, before repair)
+     - 1
+     - 17,677 die
+     - ``partition-route-1.rst``
+   * - partition-route-1, run 2
+     - ``befd243``
+     - prs_partition
+     - sign-off, whole
+     - +45.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 17,677 die
+     - two slew pins over
+   * - partition-route-1, run 4
+     - ``60d147c``
+     - prs_partition
+     - sign-off, whole
+     - +11.9
+     - 0
+     - -4.0 (shift)
+     - 0
+     - 0
+     - 18,789 die, 191.7 x 98.0
+     - shift-mode hold
+   * - partition-route-1, run 5
+     - ``cec31c2``
+     - prs_partition
+     - sign-off, whole: PASS
+     - +24.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 18,789 die, 5,385 cells, 51.9% used
+     - picture ``prs_partition-final.png``
+   * - partition-route-1, run 6
+     - ``278beab``
+     - prs_partition
+     - sign-off, whole: PASS
+     - +34.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,789 die, 5,342 cells, 51.6% used
+     - scan outputs buffered at their ports
+   * - top-route-1
+     - ``49e8647``
+     - prs_cluster
+     - sign-off, whole
+     - -74.9
+     - about -1,000
+     - +6.8
+     - 10 tracks (global route)
+     - 0
+     - 148,060 die, 9,136 top cells
+     - ``top-route-1.rst``; picture ``prs_cluster-final.png``
+   * - hot-spots-1
+     - ``cec31c2``
+     - both, flat
+     - hot-spot check
+     -
+     -
+     -
+     -
+     -
+     - worst bin 3.09 of the mean
+     - ``hot-spots-1.rst``
+   * - top-route-2
+     - ``7bd7586``
+     - prs_cluster
+     - sign-off, whole
+     - -44.0
+     - -139.8
+     - +5.2
+     - 18 tracks (global route)
+     - 0
+     - 148,060 die, 9,085 top cells, 82.6% used
+     - ``top-route-2.rst``; picture ``prs_cluster-final.png``
