@@ -5,6 +5,9 @@ source [file join flow $level settings.tcl]
 # Each view is written in a session with its own corner alone. With several corners loaded,
 # the fast view took the slow clock-to-output, which hides hold misses at the top.
 set corner $::env(CORNER)
+if {![info exists view_corners]} {
+  set view_corners {SS TT FF}
+}
 if {$corner ni $view_corners} {
   error "no view corner $corner, expected one of $view_corners"
 }
@@ -16,6 +19,11 @@ if {[dict exists $liberty_files $corner]} {
 }
 foreach lib $libraries {
   read_liberty $lib
+}
+
+# A level that holds hardened partitions reads their view of the same corner.
+if {[info exists partition_lef]} {
+  read_liberty [file join [file dirname $partition_lef] prs_partition_[string tolower $corner].lib]
 }
 read_db [file join $build_dir 6_final.odb]
 
@@ -33,4 +41,7 @@ read_spef $spef_file
 set view_name ${level}_[string tolower $corner]
 set abstract_dir [file join $build_dir abstract]
 file mkdir $abstract_dir
+if {![file exists [file join $abstract_dir $level.lef]]} {
+  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
+}
 write_timing_model -library_name $view_name -cell_name $level [file join $abstract_dir $view_name.lib]
