@@ -64,10 +64,12 @@ load_ff = 5.0
 
 # POWER AND DROP
 # The specification allows 3% per rail at 1.25 times the power virus's power. Static drop
-# scales with current, so that is 2.4% at the virus's own power, shared as 0.6% inside a
-# partition and 1.8% in the top. Power is taken at the slow corner.
+# scales with current, so that is 2.4% at the virus's own power, shared as 0.3% inside a
+# partition and 2.1% in the top. The first routed partition dropped 0.16% from its pins, and
+# the top carries the longer paths, from the bumps down to the partitions' pins. Power is
+# taken at the slow corner.
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 2.1
 
 [power]
 corner = "SS"
@@ -76,6 +78,15 @@ workload = "test=virus"
 # ROUTING
 [routing]
 top_layer = "M7"
+
+# OUTLINE
+# Three rows of two partitions of about 200.7 x 100.6 um at 48% utilization, 12 um channels,
+# a west strip of 6 um, an east strip of about 30 um for the merge and its repeaters, and
+# north and south strips of about 22 um each for the passing pipe and the configuration
+# unit: about 449 x 370 um at 1.22:1, with 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 168000.0
 
 # THROUGHPUT
 # Each port: a five-header packet every five cycles
