@@ -41,13 +41,21 @@ finish: route
 	$(STAGE) $(LEVEL) 6_finish $(STAGE_INPUTS) $(PNR_SETTINGS)
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, with one corner loaded.
+# Each timing view is written in a session of its own, with one corner loaded, from that
+# session's own extraction. VIEWS_OUT moves the views, parasitics and GDS of a level out of
+# its build folder, and PARTITION_OUT names where the top finds the partition's.
 VIEW_CORNERS = SS TT FF
+VIEWS_OUT ?= $(BUILD_DIR)
+VIEWS_DIR = $(VIEWS_OUT)/abstract
+PARASITICS_DIR = $(VIEWS_OUT)/views
+GDS_FILE = $(VIEWS_OUT)/6_final.gds
+PARTITION_OUT ?= build/prs_partition
 KLAYOUT = klayout -zz
 ifeq ($(LEVEL),prs_cluster)
 GDS_SCRIPT = flow/prs_cluster/merge_gds.py
-GDS_ARGS = -rd partition_lef=build/prs_partition/abstract/prs_partition.lef \
-	-rd partition_gds=build/prs_partition/6_final.gds
+GDS_ARGS = -rd partition_lef=$(PARTITION_OUT)/abstract/prs_partition.lef \
+	-rd partition_gds=$(PARTITION_OUT)/6_final.gds
+VIEWS_ENV = PARTITION_LEF=$(PARTITION_OUT)/abstract/prs_partition.lef
 PICTURE_SCRIPT = flow/prs_cluster/picture.tcl
 PICTURE_ENV = PARTITION_LEF=build/prs_partition/abstract/prs_partition.lef
 else
@@ -56,28 +64,36 @@ PICTURE_SCRIPT = scripts/picture.tcl
 endif
 
 views: finish
+	@mkdir -p $(VIEWS_OUT)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "$(LEVEL) view $$corner"; \
-	  BUILD_DIR=$(BUILD_DIR) CORNER=$$corner $(PNR) -threads 1 scripts/write_views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || \
-	    { tail -n 20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+	  $(VIEWS_ENV) BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) PARASITICS_DIR=$(PARASITICS_DIR) CORNER=$$corner \
+	    $(PNR) -threads 1 scripts/write_views.tcl > $(VIEWS_OUT)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(VIEWS_OUT)/logs/views_$$corner.log; exit 1; }; \
 	done
 
 gds: finish
-	$(KLAYOUT) -r $(GDS_SCRIPT) -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(BUILD_DIR)/6_final.gds $(GDS_ARGS)
+	$(KLAYOUT) -r $(GDS_SCRIPT) -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(GDS_FILE) $(GDS_ARGS)
 
 picture: finish
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def IMAGE=runs/$(LEVEL)-final.png WIDTH=1000 $(PICTURE_ENV) \
 	  openroad -exit -no_splash $(PICTURE_SCRIPT)
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of a level in one folder
-HANDOFF_DIR = build/handoff/$(LEVEL)
+# GDS, LEF, Liberty and SPEF by corner, netlist and the SDC of each mode of a level in one
+# folder. The platform's extraction rules have one corner, so the three SPEFs agree.
+HANDOFF_DIR ?= build/handoff/$(LEVEL)
 
 handoff: views gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/abstract/$(LEVEL).lef $(BUILD_DIR)/abstract/$(LEVEL)_*.lib $(HANDOFF_DIR)/
-	cp constraints/$(LEVEL).*.sdc $(HANDOFF_DIR)/
+	cp $(GDS_FILE) $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(VIEWS_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/
+	@for corner in $(VIEW_CORNERS); do \
+	  name=$(LEVEL)_$$(echo $$corner | tr A-Z a-z); \
+	  cp $(VIEWS_DIR)/$$name.lib $(PARASITICS_DIR)/$$name.spef $(HANDOFF_DIR)/ || exit 1; \
+	done
+	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
 # EQUIVALENCE

@@ -25,23 +25,65 @@ foreach lib $libraries {
 if {[info exists partition_lef]} {
   read_liberty [file join [file dirname $partition_lef] prs_partition_[string tolower $corner].lib]
 }
-read_db [file join $build_dir 6_final.odb]
+set odb_file [file join $build_dir 6_final.odb]
+read_db $odb_file
 
-# CONSTRAINTS AND PARASITICS
-# Without the port driving cell, which the top's own drivers replace, and with the port
-# budgets counted from this corner's own mean clock arrival.
-set spef_file [file join $build_dir 6_final.spef]
+# PARASITICS
+set view_name ${level}_[string tolower $corner]
+set views_dir $::env(VIEWS_DIR)
+set parasitics_dir $::env(PARASITICS_DIR)
+file mkdir $views_dir $parasitics_dir
+set spef_file [file join $parasitics_dir $view_name.spef]
+extract_routed $rc_rules
+write_spef $spef_file
 read_spef $spef_file
+
+# CONSTRAINTS
+# The view is timed from the functional constraints less their set_driving_cell lines,
+# because the top's own drivers stand in the place of a port's driving cell, and a view can
+# count that cell into every arc. VIEWS_SDC names other constraints, such as a bad case.
+if {[info exists ::env(VIEWS_SDC)]} {
+  set sdc_file $::env(VIEWS_SDC)
+}
+set sdc_channel [open $sdc_file]
+set kept {}
+set continued 0
+foreach line [split [read $sdc_channel] \n] {
+  if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
+    set continued [regexp {\\$} $line]
+    continue
+  }
+  lappend kept $line
+}
+close $sdc_channel
+set view_sdc_channel [file tempfile view_sdc ${view_name}.sdc]
+puts $view_sdc_channel [join $kept \n]
+close $view_sdc_channel
+
+# Budgets count from this corner's own mean clock arrival, which needs the parasitics.
 set ::clock_tree_built 1
 set ::timing_views 1
-read_sdc $sdc_file
+read_sdc $view_sdc
 read_spef $spef_file
+file delete $view_sdc
 
-# VIEW
-set view_name ${level}_[string tolower $corner]
-set abstract_dir [file join $build_dir abstract]
-file mkdir $abstract_dir
-if {![file exists [file join $abstract_dir $level.lef]]} {
-  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
+# A driving cell that reaches the ports by another way than such a line stops the view.
+set written_channel [file tempfile written_sdc ${view_name}_written.sdc]
+close $written_channel
+write_sdc $written_sdc
+set written [open $written_sdc]
+set drivers [lsearch -all -inline -regexp [split [read $written] \n] {^\s*set_(driving_cell|drive)\M}]
+close $written
+file delete $written_sdc
+if {[llength $drivers]} {
+  error "$sdc_file still sets port drivers for the view ([llength $drivers] lines): [lindex $drivers 0]"
 }
-write_timing_model -library_name $view_name -cell_name $level [file join $abstract_dir $view_name.lib]
+
+# VIEWS
+# The partition's finish stage writes its abstract, which the top's stages read, so an
+# abstract is written only where it is missing or older than the layout.
+set lef_file [file join $views_dir $level.lef]
+if {![file exists $lef_file] || [file mtime $lef_file] < [file mtime $odb_file]} {
+  write_abstract_lef -bloat_occupied_layers $lef_file
+}
+write_timing_model -library_name $view_name -cell_name $level [file join $views_dir $view_name.lib]
