@@ -59,6 +59,7 @@ step sram_model scripts/run_sram_model.sh
 step fourstate scripts/run_fourstate.sh
 step bist_fault scripts/run_bist_fault.sh
 step table_reset scripts/run_table_reset.sh
+step ready_drop scripts/run_bench.sh ready_drop
 
 # OWN CHECKS ON THEIR BAD INPUTS
 step fourstate_unreset_status bad_input 'control output unknown' \
@@ -71,6 +72,8 @@ step bist_fault_sram_field bad_input 'reported SRAM 0 address [0-9a-f]+, expecte
   scripts/run_bist_fault.sh --swap rtl/prs_table_port.sv=tests/cases/prs_table_port_sram_field.sv
 step table_reset_kept_words bad_input 'of an undefined entry is' \
   scripts/run_table_reset.sh --models sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+step ready_drop_late_ready bad_input 'vector changed while vec_ready was low|repeats the previous one|one vector was lost' \
+  scripts/run_bench.sh ready_drop --swap rtl/prs_vector_merge.sv=tests/cases/prs_vector_merge_late_ready.sv
 
 # PARTITION FLOW THROUGH PLACEMENT
 step partition_place make place LEVEL=prs_partition THREADS="${THREADS:-8}"

@@ -116,6 +116,16 @@ module prs_tb;
   // output side
   int vec_ready_percent = 100;
   bit vec_hold = 0;
+  int ready_low_after = 0;              // vec_ready low for this many cycles after each transfer
+  int ready_low_left = 0;
+  int ready_every = 0;                  // vec_ready high only once in this many cycles
+  longint ready_idle_edges = 0;         // vec_ready high with no vector offered
+  longint vec_hold_checks = 0;          // edges at which a stalled vector was compared
+  bit backlog_watch = 0;
+  bit backlog_lost [PARTITIONS];        // a port ran out of windows while watched
+  header_vector_t last_vector [PARTITIONS];
+  logic [3:0] last_status [PARTITIONS];
+  bit last_known [PARTITIONS];
   bit vec_stalled = 0;
   header_vector_t vec_data_held;
   logic [2:0] vec_port_held;
@@ -232,6 +242,29 @@ module prs_tb;
       end
   endfunction
 
+  // A vector that repeats the port's last one was offered twice. One that matches the next
+  // window instead was skipped over, and that window is taken off so that the ports' order
+  // is checked on from there.
+  function automatic void explain_mismatch(int p);
+    bit skipped = 0;
+    if (last_known[p] && vec_data === last_vector[p] && vec_status === last_status[p]) begin
+      $display("  the vector of port %0d repeats the previous one", p);
+      return;
+    end
+    if (ports[p].pending.size() == 0)
+      return;
+    parser.parse(model.tables[p], ports[p].pending[0].start, ports[p].pending[0].window,
+                 ports[p].pending[0].accepted, cycle);
+    foreach (parser.results[i])
+      if (parser.results[i].defined && parser.results[i].data === vec_data &&
+          parser.results[i].status === vec_status)
+        skipped = 1;
+    if (skipped) begin
+      $display("  the vector of port %0d belongs to the next window: one vector was lost", p);
+      void'(ports[p].finish());
+    end
+  endfunction
+
   function automatic void vector_taken();
     int p;
     prs_window_record record;
@@ -257,7 +290,11 @@ module prs_tb;
       fail($sformatf("vector of port %0d does not match the model", p));
       if (errors <= 30)
         describe_mismatch(p, record);
+      explain_mismatch(p);
     end
+    last_vector[p] = vec_data;
+    last_status[p] = vec_status;
+    last_known[p] = 1;
     if (!$isunknown(vec_status))
       status_count[vec_status]++;
     vector_count[p]++;
@@ -383,6 +420,7 @@ module prs_tb;
     if (core_rst_n && $isunknown(vec_valid))
       fail("vec_valid is unknown");
     if (vec_stalled && core_rst_n) begin
+      vec_hold_checks++;
       if (vec_valid !== 1'b1)
         fail("vec_valid fell before its vector was taken");
       else if (vec_data !== vec_data_held || vec_port !== vec_port_held ||
@@ -391,11 +429,27 @@ module prs_tb;
     end
     if (vec_taken)
       vector_taken();
+    if (core_rst_n && vec_ready && vec_valid !== 1'b1)
+      ready_idle_edges++;
     vec_stalled = vec_valid === 1'b1 && !vec_ready;
     vec_data_held = vec_data;
     vec_port_held = vec_port;
     vec_status_held = vec_status;
-    vec_ready <= !vec_hold && jitter.chance(vec_ready_percent);
+    if (ready_low_after > 0) begin
+      if (vec_taken)
+        ready_low_left = ready_low_after;
+      vec_ready <= ready_low_left == 0;
+      if (ready_low_left > 0)
+        ready_low_left--;
+    end else if (ready_every > 0) begin
+      vec_ready <= cycle % ready_every == 0;
+    end else begin
+      vec_ready <= !vec_hold && jitter.chance(vec_ready_percent);
+    end
+    if (backlog_watch)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (ports[p].source.size() == 0)
+          backlog_lost[p] = 1;
 
     // CONFIGURATION REQUESTS
     request_word_taken = cfg_in_valid && cfg_in_ready === 1'b1;
@@ -1249,6 +1303,93 @@ module prs_tb;
     cfg_out_ready_percent = 100;
   endtask
 
+  // READY PATTERNS
+  // Every port keeps windows waiting through each phase, so that the merge always has
+  // vectors to offer. The bench's own checks judge the handshake and each port's order.
+  function automatic longint vectors_so_far();
+    longint total = 0;
+    foreach (vector_count[p])
+      total += vector_count[p];
+    return total;
+  endfunction
+
+  function automatic void watch_backlog();
+    foreach (backlog_lost[p])
+      backlog_lost[p] = 0;
+    backlog_watch = 1;
+  endfunction
+
+  function automatic void check_backlog(string phase);
+    backlog_watch = 0;
+    foreach (backlog_lost[p])
+      if (backlog_lost[p])
+        fail($sformatf("%s: port %0d ran out of windows, so the output was not kept busy", phase, p));
+  endfunction
+
+  task automatic ready_phase(string name, int cycles, int low_after, int every);
+    longint vectors = vectors_so_far();
+    longint holds = vec_hold_checks;
+    longint idle = ready_idle_edges;
+    ready_low_after = low_after;
+    ready_low_left = 0;
+    ready_every = every;
+    wait_cycles(cycles);
+    $display("%s: %0d vectors in %0d cycles, %0d stalled edges held, %0d ready edges without a vector",
+             name, vectors_so_far() - vectors, cycles, vec_hold_checks - holds, ready_idle_edges - idle);
+  endtask
+
+  task automatic test_ready_drop();
+    longint vectors;
+    longint idle;
+    longint first_vectors;
+    build_standard(1);
+    configure_all();
+
+    // Short packets first, so that the six ports together offer more than one vector a
+    // cycle while vec_ready is held high, then a mix with long and faulty packets.
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 170; i++)
+        if (i >= 80 && random.chance(30))
+          ports[p].offer(random.chance(50) ? maker.faulty() : maker.mixed());
+        else
+          ports[p].offer(maker.of_kind(random.chance(50) ? KIND_TCP : KIND_UDP));
+    first_vectors = vectors_so_far();
+
+    // held high: one vector each cycle
+    wait_cycles(40);
+    watch_backlog();
+    vectors = vectors_so_far();
+    idle = ready_idle_edges;
+    wait_cycles(300);
+    check_backlog("ready held high");
+    $display("ready held high: %0d vectors in 300 cycles", vectors_so_far() - vectors);
+    if (vectors_so_far() - vectors != 300 || ready_idle_edges != idle)
+      fail($sformatf("ready held high: %0d vectors in 300 cycles, expected one a cycle",
+                     vectors_so_far() - vectors));
+
+    // low for one cycle after each transfer
+    watch_backlog();
+    ready_phase("ready low one cycle after each transfer", 600, 1, 0);
+    check_backlog("one cycle low");
+
+    // short patterns in turn: low two cycles after each transfer, high once in three cycles
+    watch_backlog();
+    for (int round = 0; round < 12; round++) begin
+      int span = 20 + jitter.below(40);
+      if (round % 2 == 0)
+        ready_phase($sformatf("round %0d, ready low two cycles after each transfer", round), span, 2, 0);
+      else
+        ready_phase($sformatf("round %0d, ready high once in three cycles", round), span, 0, 3);
+    end
+    check_backlog("short patterns");
+
+    ready_low_after = 0;
+    ready_every = 0;
+    wait_traffic();
+    $display("ready_drop: %0d vectors checked against the model in port order, %0d stalled edges held",
+             vectors_so_far() - first_vectors, vec_hold_checks);
+  endtask
+
   task automatic test_errors();
     build_standard(1);
     configure_all();
@@ -1357,6 +1498,8 @@ module prs_tb;
       gap_left[p] = 0;
       accepted_count[p] = 0;
       vector_count[p] = 0;
+      last_known[p] = 0;
+      backlog_lost[p] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
     unknown_tables = $test$plusargs("unknown_tables");
@@ -1386,6 +1529,7 @@ module prs_tb;
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
       "backpressure": test_backpressure();
+      "ready_drop": test_ready_drop();
       "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
