@@ -13,7 +13,7 @@ ifeq ($(LEVEL),prs_cluster)
 STAGE_INPUTS = $(wildcard build/prs_partition/abstract/*)
 endif
 
-.PHONY: synth floorplan pdn place cts route finish views gds picture handoff \
+.PHONY: synth floorplan pdn place cts route finish views gds picture readme-picture handoff \
 	equiv equiv-place check-floorplan check-targets scan-shift early ci signoff clean
 
 # SYNTHESIS
@@ -78,6 +78,14 @@ gds: finish
 picture: finish
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def IMAGE=runs/$(LEVEL)-final.png WIDTH=1000 $(PICTURE_ENV) \
 	  openroad -exit -no_splash $(PICTURE_SCRIPT)
+
+# The README's picture of the routed top: placement coloured by unit, no wires or grid
+README_PICTURE ?= build/readme-picture.png
+
+readme-picture:
+	@test -f build/prs_cluster/6_final.def || { echo "readme-picture: no routed top, run make finish LEVEL=prs_cluster"; exit 2; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -r scripts/readme_picture.py -rd def_file=build/prs_cluster/6_final.def \
+	  -rd partition_lef=build/prs_partition/abstract/prs_partition.lef -rd image=$(README_PICTURE) -rd width=800
 
 # GDS, LEF, Liberty and SPEF by corner, netlist and the SDC of each mode of a level in one
 # folder. The platform's extraction rules have one corner, so the three SPEFs agree.
