@@ -60,7 +60,8 @@ set view_sdc_channel [file tempfile view_sdc ${view_name}.sdc]
 puts $view_sdc_channel [join $kept \n]
 close $view_sdc_channel
 
-# Budgets count from this corner's own mean clock arrival, which needs the parasitics.
+# Budgets count from this corner's own mean clock arrival, which needs the parasitics, and a
+# load that the constraints set is timed right only once they are read again.
 set ::clock_tree_built 1
 set ::timing_views 1
 read_sdc $view_sdc
