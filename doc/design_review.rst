@@ -1,7 +1,7 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster".
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan.
 
 A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
@@ -25,7 +25,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none.
+     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. The top is being derived again with an east strip of 30 um instead of 24.
      - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
@@ -73,7 +73,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The claim was that ``hdrN_ready`` and a functional ``scan_out`` cannot meet their output budgets once 300 to 400 ps of clock insertion delay is counted.
      - not adopted
      - None. Port budgets count from the mean clock arrival at the registers, which cancels insertion delay and leaves only the spread about the mean, within the 100 ps skew. The part that held was adopted: scan ports get no functional budget and are timed in ``shift``.
-     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``, on the routed layouts: ``hdrN_ready`` and the scan outputs meet their budgets at both levels (runs partition-route-1 and top-route-2). At the top the input ``vec_ready`` misses by 44 ps on its way to the merge's clock gates, which is listed in ``signoff/pending``.
+     - Sign-off timing of the port budgets at both levels, in ``func`` and ``shift``, on the routed layouts: ``hdrN_ready`` and the scan outputs meet their budgets at both levels (runs partition-route-1 and top-route-2). At the top the input ``vec_ready`` misses by 44 ps on its way to the merge's clock gates, which is listed in ``signoff/pending`` and taken up in DR-18.
      - closed
    * - DR-11
      - Software clears ``enable`` on a busy partition and then starts a BIST. A cleared ``enable`` also kept the SRAMs unread, so the accepted packets stopped in their contexts and the BIST waited for a drain that never came.
@@ -105,3 +105,33 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - An entry is both words at one address, written at one edge. A state read sees the old or the new entry as a whole.
      - Bench run ``test=config_traffic`` (an entry that every packet reads rewritten with its two words swapped between variants while packets read it. Each vector matches the model with the old or the new entry, and some vectors overlap an update).
      - closed
+   * - DR-16
+     - The top alone drops 2.55% on VDD and 2.57% on VSS at the virus power (Top routing 2), over its 2.1% share. A denser M8 and M9 mesh would not help, because the bump script already lays 1.6 um straps on a 6.25 um pitch. On that layout the worst point of both rails is the centre of ``u_partition4``, 14 um from a VSS bump and 40 um from the nearest VDD bumps, so the loss lies below M8 or in the way the partition's current enters the analysis.
+     - major
+     - No metal is added before the top's drop has been broken down by layer and by the points where each partition's current enters. If a partition's whole current enters at one point, the figure measures that point load and not the grid, and the miss is listed as a fault of the analysis with what was seen, the flat analysis standing in once it agrees with the sign-off (DR-19). Otherwise the M6 and M7 straps over the partitions are set by trial at the grid stage.
+     - A run record of the top's drop by layer and by entry point on the current layout, then the top's sign-off drop on the new grid. Neither exists yet. The analysis by layer and entry point is under way.
+     - open
+   * - DR-17
+     - The top's tree took each partition clock pin's insertion delay from the partition view, which gives the latest register. With 35 ps of skew inside a partition its mean register arrives some 17 ps earlier, and flat timing counts port budgets from the mean of all registers, mostly the partitions'. The top's registers therefore launch late, and ``hdrN_ready`` and ``cfg_out_data`` miss flat by 42.3 ps at SS (Top routing 2). Balancing the top to the latest register again repeats the miss.
+     - major
+     - The top balances each partition pin to the partition's mean register arrival. The partition reports its register arrivals at its finish, at SS and FF, and the tree builder reads copies of the partition views shortened to that mean. The flat skew script reports the top's mean against the flat mean and fails beyond 5 ps. It reads +32.0 ps on the layouts of Top routing 2.
+     - The flat skew script within 5 ps and flat timing at SS meeting the port budgets, both on the new layouts. Neither has been run on them yet.
+     - open
+   * - DR-18
+     - One output gate and one skid gate clocked the whole vector, each at the root of a 300 ps subtree along the east strip, and ``vec_ready`` missed their enables by 44 ps at sign-off (Top routing 2). Registering ``vec_ready`` breaks the port instead. The merge learns of a transfer a cycle late, so it offers the taken vector again, or drops ``vec_valid`` for a cycle after each transfer (500 Mpps against 893), or selects all 776 output bits from the ready register across the strip within the same budget that already missed.
+     - major
+     - ``vec_ready`` still acts in the cycle in which it is seen, straight into the gate enables and the two valid flags. The output and skid registers get one gate for each of the eight 96-bit data slices, beside the slice's registers, so each gate's clock arrives with its own slice. The handshake and one vector a cycle stay as they were.
+     - Bench run ``test=ready_drop`` on the changed merge (``vec_ready`` dropped for one and for two cycles after each transfer, with no vector lost, repeated or reordered). CI runs it on the RTL through ``scripts/run_bench.sh`` and sees it fail on a merge that acts on ``vec_ready`` one edge late. It is not in the sign-off's bench check. ``test=throughput`` still reports the cluster figure. Setup at SS on ``vec_ready`` at placement and at sign-off, not yet run on the new top.
+     - open
+   * - DR-19
+     - The flat drop script already takes M1 to M7 from the platform's resistances and M8 and M9 from the extraction rules, so moving it to the kit's resistances changes nothing. Had it matched the top's sign-off model, the flat figure would be at least 1.25 x 2.57% = 3.21%. It reads 2.21% on VSS (Top routing 2) and was taken as meeting the 3% limit.
+     - major
+     - The flat figure does not count for the requirement until the flat analysis, loaded as the top's sign-off loads it, gives the top's sign-off figure on the same layout within 10%. Until then the 3% limit stays open in the pending list.
+     - A run record that compares the flat script with the top's sign-off on the layout of Top routing 2 with one load model, within 10%, then the flat figure at 1.25 times the virus power on each rail. Not yet run.
+     - open
+   * - DR-20
+     - The new partition core of 200.12 x 100.17 um places at about 44.8%, under the 45 to 51% that the floorplan check held the placed layout to. Its SRAM columns leave 16.17 um for the two gaps beside T0, which cannot both fall within the check's 6.5 to 7.5 um.
+     - minor
+     - The check now holds utilization to 43 to 47% placed and 46 to 50% final, and the gaps to 7.6 to 8.6 um. The plan's floorplan gives the new outline and gaps. The check fails on the placed layout of the old outline (48.2%, gaps of 6.79 and 6.68 um).
+     - The floorplan check on the new placed partition, not yet run.
+     - open

@@ -209,6 +209,8 @@ The design has full scan with chains of at most 400 flops, each chain in one clo
 
 Note that the top's core chains are 95% full. If the first synthesis gives the top more than 6,800 core flops, ``TOP_CORE_SCAN_CHAINS`` must grow, and with it the cluster's scan port width.
 
+The flops of the ``bus_clk`` chains line the south and north strips. Their chains are ordered west to east along the south edge and back east to west along the north edge, so only the chain that turns at the east end has a long link. A scan input that hangs on a held passing-bus wire adds a stub the length of the link, which repair cannot reach (0.544 ns of slew at a passing-stage scan input in Top routing 2). Each such input gets a buffer beside its driving flop, and repair buffers the link behind it. The new top has 543 of them, to be confirmed by the release run.
+
 Each register bank is clocked through ``prs_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R``. Its test enable is tied to ``test_mode``, so every gate is open through shift and capture. The flops have no asynchronous reset. The only exceptions are the four flops of the two reset synchronizers, which are also the only flops outside the chains. In test mode the synchronizers are bypassed and the tester drives the resets directly.
 
 Clocks and resets
@@ -238,7 +240,11 @@ Core skew must stay within 100 ps over the top's and the partitions' registers t
 
 - 40 ps among the registers of one partition, about its clock pin plus the partition's insertion delay.
 - 30 ps among the six partition clock pins. The top's tree drives them with equal latency.
-- The top's registers are balanced to the pin latency plus the partition latency that the partitions' timing views give, and must fall within the same 100 ps window.
+- The top's registers must fall within the same 100 ps window, about the mean arrival of all registers.
+
+The top's tree balances each partition's clock pin to the partition's mean register arrival, not to its latest register. Flat timing counts the port budgets from the mean arrival of all registers, and most of them are the partitions', so the top's own registers must sit at that mean. A partition view gives its latest register as the insertion delay, and a tree balanced to that clocks the top's registers late against the flat mean. Each partition therefore reports the clock arrival of its registers at its finish, at SS and FF, and the top's tree builder reads copies of the partition views whose clock tree paths are shortened to that mean. Only the tree builder reads the copies.
+
+The flat skew check also reports the top's mean arrival against the flat mean, and fails beyond 5 ps either way. On the layouts of Top routing 2, whose tree balanced to the latest register, it reads +32.0 ps.
 
 The SRAM clock pins hang on the register tree that drives their inputs, not on a separate macro tree, to keep the hold repair at the SRAM pins small.
 
@@ -247,31 +253,36 @@ Each reset goes through a ``prs_reset_sync`` of its own in the north strip, whic
 Floorplan
 ---------
 
-Partition, 196 x 98 um
-~~~~~~~~~~~~~~~~~~~~~~
+Partition, 200.66 x 100.71 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification asks for about 2:1 and 48% utilization, counting standard cells, taps and SRAMs, because the extractors are bound by their wires.
+The specification asks for about 2:1 and 48% utilization, counting standard cells, taps and SRAMs, because the extractors are bound by their wires. The first estimate, 5,000 um2 of cells from "Units and sizes" and 4,213 um2 of SRAMs, gave 196 x 98 um. The outline is now derived from the routed partition at the RTL freeze (Partition route 1, run 6).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - derivation
-     - um2
+     - figure
    * - SRAMs
      - 2 x 16.72 x 84 (``fakeram_256x128``) + 2 x 16.72 x 42 (``fakeram_256x64``)
-     - 4,213
-   * - standard cells
-     - from "Units and sizes"
-     - 5,000
+     - 4,213 um2
+   * - cells, taps and SRAMs
+     - after the clock tree and repair, at the RTL freeze
+     - 9,614 um2
    * - core at 48%
-     - (4,213 + 5,000) / 0.48
-     - 19,200
-   * - outline at 2:1
-     - 196 x 98
-     - 19,208
+     - 9,614 / 0.48
+     - 20,030 um2
+   * - core in whole sites and rows
+     - 3,706 sites of 0.054 um by 371 rows of 0.27 um
+     - 200.12 x 100.17 um (2.00:1)
+   * - die
+     - core plus one row height (0.27 um) on each side
+     - 200.66 x 100.71 um, 20,209 um2
 
-The exact outline is set from the netlist. The routed partition has a core of 191.16 x 97.47 um in a die of 191.70 x 98.01 um (1.96:1), which its placed cells, taps and SRAMs fill to 48.0% (run partition-route-1). The two action SRAMs stand 1.08 um apart, so that the lowest output pin of the upper one keeps its spacing to the lower one.
+The specification's outline goal is a die of at most 20,400 um2. The same cells, taps and SRAMs fill about 44.8% of the core at placement, before the tree and the repairs. The two action SRAMs stand 1.08 um apart, so that the lowest output pin of the upper one keeps its spacing to the lower one.
+
+The project's floorplan check holds utilization to 43 to 47% on the placed layout and 46 to 50% on the final one, and each gap beside T0 (below) to 7.6 to 8.6 um. It fails on the placed layout of the old outline, which reads 48.2% with gaps of 6.79 and 6.68 um.
 
 A transition SRAM is 84 um tall and blocks M1 to M4, and the partition routes only up to M5, which is vertical. No horizontal wire can cross a column of SRAMs. The SRAMs therefore stand at the east end, from the east edge inward:
 
@@ -297,10 +308,10 @@ A transition SRAM is 84 um tall and blocks M1 to M4, and the partition routes on
      - 4
      - a 2 um halo and a 2 um strip kept for hold buffers, as along each SRAM's pin edge
    * - datapath
-     - about 122
+     - about 126
      - window buffer at the west edge, lookup select, extractors, header vectors, vector output, table port, BIST
 
-The columns are 84 um tall in a 98 um core, which leaves gaps of 7 um north and south of T0 and the action column. Everything that passes between the engine channel and the datapath runs through these gaps on M2 and M4. Each gap has 145 M4 tracks (7 / 0.048) and 194 M2 tracks (7 / 0.036), and we count half of M2 as usable beside the cells, about 480 tracks for both gaps. The crossing signals are about 230:
+The transition SRAMs are 84 um tall in a 100.17 um core, which leaves gaps of 8.1 um south and 8.07 um north of T0. The stacked action SRAMs take 85.08 um (2 x 42 + 1.08) from the same south edge, so the north gap beside them is 6.99 um, and that gap bounds the north crossing. Everything that passes between the engine channel and the datapath runs through these gaps on M2 and M4. The south gap has 168 M4 tracks (8.1 / 0.048) and 225 M2 tracks (8.1 / 0.036), the north one 145 and 194 (6.99 / 0.048 and 6.99 / 0.036). We count half of M2 as usable beside the cells, about 520 tracks for both gaps. The crossing signals are about 230:
 
 - transition staging data, 64 bits each way
 - lookup offset, mask and length fields to the lookup select, about 32
@@ -309,7 +320,7 @@ The columns are 84 um tall in a 98 um core, which leaves gaps of 7 um north and 
 - context state, header offset and stack index for the extractors, about 20
 - BIST control and fail bits, a few
 
-That is about half of the tracks. With the transition word moved 128 bits at a time it would be three quarters, which is why the table port stages it.
+That is under half of the tracks. With the transition word moved 128 bits at a time it would be about 360 signals, more than two thirds, which is why the table port stages it.
 
 The datapath flows from the window registers at the west edge through the extractors to the vector registers at the south edge. The cells fill about 35% of the datapath.
 
@@ -328,7 +339,7 @@ Pins of a partition:
      - ``hdr_*``
      - 514
      - M4
-     - 2,041 over 98 um
+     - 2,086 over 100.17 um
      - 25%
    * - south, under the datapath
      - ``vec_*``
@@ -340,13 +351,13 @@ Pins of a partition:
      - ``cfg_*`` (133), ``scan_*`` (49), ``test_mode``, ``core_clk``, ``core_rst_n``
      - 185
      - M5
-     - 4,083 over 196 um
-     - 5%
+     - 4,169 over 200.12 um
+     - 4%
 
 The partition's grid has M1 and M2 rails and M5 straps over the whole block, SRAMs included, where the straps join the SRAMs' M4 supply pins. The M5 straps are the partition's supply pins. Signals use M2 to M5.
 
-Top, 434 x 348 um
-~~~~~~~~~~~~~~~~~
+Top, 449.334 x 370.170 um
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The six partitions stand in three rows of two, all unmirrored, with 12 um channels between them, which is the specification's largest channel. Partitions 0 and 1 form the south row, 2 and 3 the middle row and 4 and 5 the north row, with the even one in the west column. Strips of top logic surround them.
 
@@ -357,13 +368,15 @@ The six partitions stand in three rows of two, all unmirrored, with 12 um channe
      - sum
      - um
    * - width
-     - 6 (west strip) + 196 + 12 + 196 + 24 (east strip)
-     - 434
+     - 6 (west strip) + 200.66 + 12 + 200.66 + 30 (east strip)
+     - 449.32
    * - height
-     - 14 (south strip) + 3 x 98 + 2 x 12 + 16 (north strip)
-     - 348
+     - 22 (south strip) + 3 x 100.71 + 2 x 12 + 22 (north strip)
+     - 370.13
 
-The ratio is 1.25:1, wider east to west. The partitions take 115,250 of 151,030 um2.
+Partition origins snap to the 0.048 um pin grid, and the die rounds up to whole sites and rows, so the die is 449.334 x 370.170 um (166,330 um2). The ratio is 1.21:1, wider east to west, and the partitions take 121,254 um2. The specification's outline goal is a die of at most 168,000 um2.
+
+The first outline had an east strip of 24 um and south and north strips of 14 and 16 um. At 24 um the east strip held 3,089 um2 of placed cells in 7,361 um2 of rows, the merge and the repeaters of the vectors that turn into it, and a timing ECO on the routed layout found no room there (Top routing 2). The east strip is now 30 um wide, and the south and north strips 22 um each for the passing stages, the configuration unit and the scan and reset trees.
 
 .. list-table::
    :header-rows: 1
@@ -371,27 +384,29 @@ The ratio is 1.25:1, wider east to west. The partitions take 115,250 of 151,030 
    * - region
      - size (um)
      - holds
-     - cells area (um2, estimate)
+     - cells of strip area (um2)
    * - west strip
-     - 6 x 348
+     - 6 x 370
      - port buffers of the six header windows
-     - 230 of 2,090
+     - 230 (estimate) of 2,220
    * - east strip
-     - 24 x 348
-     - the merge (an assembly register beside each row), the output register and skid stage, ``vec_*`` pins
-     - 2,600 of 8,350
+     - 30 x 370
+     - the merge (an assembly register beside each row), the output register and skid stage, the repeaters of the vectors that turn into it, ``vec_*`` pins
+     - 3,089 at 24 um (Top routing 2) of 11,105
    * - north strip
-     - 16 x 404
-     - configuration unit, second passing stage, reset synchronizers, test, clock and configuration pins
-     - 500 of 6,460
+     - 22 x 413
+     - configuration unit, second passing stage, reset synchronizers, scan and reset trees, test, clock and configuration pins
+     - 500 (estimate) of 9,093
    * - south strip
-     - 14 x 404
-     - first passing stage, ``pass_in`` pins
-     - 250 of 5,660
+     - 22 x 413
+     - first passing stage, scan and reset trees, ``pass_in`` pins
+     - 250 (estimate) of 9,093
    * - channels
      - 12 wide
      - repeaters of the passing bus (horizontal channels), window drops to the east column (vertical channel)
      -
+
+The cell areas of the new strips are to be confirmed by the release run.
 
 Pins of the top take every second track of their layer, and the last column counts two tracks a pin:
 
@@ -408,45 +423,45 @@ Pins of the top take every second track of their layer, and the last column coun
      - ports of the west column, each facing its partition's pins
      - 3 x 514
      - M4
-     - 2,041 over a 98 um row
-     - 50% of a row
+     - 2,098 over a 100.71 um row
+     - 49% of a row
    * - west
      - ports of the east column, each facing its row
      - 3 x 514
      - M6
-     - 1,531 over a row
-     - 67% of a row
+     - 1,573 over a row
+     - 65% of a row
    * - east
      - ``vec_*``, spread over the rows
      - 777
      - M4
-     - 7,250 over 348 um
-     - 21%
+     - 7,711 over 370 um
+     - 20%
    * - north
      - ``cfg_in_*`` and ``cfg_out_*`` (136), ``scan_in`` and ``scan_out`` (2 x 164), ``scan_en``, ``test_mode``, clocks and resets
      - 470
      - M5
-     - 9,041 over 434 um
+     - 9,361 over 449 um
      - 10%
    * - north
      - ``pass_out``
      - 544
      - M7
-     - 6,781 over 434 um
-     - 16%
+     - 7,020 over 449 um
+     - 15%
    * - south
      - ``pass_in``, each bit below its ``pass_out`` bit
      - 544
      - M7
-     - 6,781
-     - 16%
+     - 7,020
+     - 15%
 
 Routing over the rows
 ~~~~~~~~~~~~~~~~~~~~~
 
 The partitions use M1 to M5, and the top routes up to M7. A 12 um channel has only 437 tracks on M4 and M6 together (250 + 187), while each partition sends 391 vector wires from its south edge. The vectors therefore cannot run in the channels. They rise to M6 at their pins and run east over the partition rows to the east strip. The windows of the east column enter on M6 pins, cross the west partition and drop in the vertical channel to the east partition's west edge.
 
-A row is 98 um tall, which gives 1,531 M6 tracks (98 / 0.064).
+A row is 100.71 um tall, which gives 1,573 M6 tracks (100.71 / 0.064).
 
 .. list-table::
    :header-rows: 1
@@ -454,19 +469,19 @@ A row is 98 um tall, which gives 1,531 M6 tracks (98 / 0.064).
    * - over
      - signals on M6
      - share before straps
-     - with straps at 153 tracks
+     - with straps at 157 tracks
    * - a west partition
      - 514 windows + 391 vector wires = 905
-     - 59%
-     - 69%
+     - 58%
+     - 68%
    * - an east partition
      - 2 x 391 vector wires = 782
-     - 51%
-     - 61%
+     - 50%
+     - 60%
 
-The power straps on M6 and M7 over the partitions must stay under a tenth of the tracks, 153 M6 tracks in a row and 306 M7 tracks over a partition's width (196 / 0.064 = 3,062). A strap of width w takes (w + 0.04) / 0.064 tracks. If the top's global route overflows M6, the fallback is four beats of 192 bits, which takes a port to 250 Mpps and cuts the vector wires to about 200 a partition.
+The power straps on M6 and M7 over the partitions must stay under a tenth of the tracks, 157 M6 tracks in a row and 313 M7 tracks over a partition's width (200.66 / 0.064 = 3,135). A strap of width w takes (w + 0.04) / 0.064 tracks. If the top's global route overflows M6, the fallback is four beats of 192 bits, which takes a port to 250 Mpps and cuts the vector wires to about 200 a partition.
 
-The passing bus runs north on M7 over the partitions, with repeaters in the horizontal channels. It needs 544 of the 6,781 M7 tracks across the top.
+The passing bus runs north on M7 over the partitions, with repeaters in the horizontal channels. It needs 544 of the 7,020 M7 tracks across the top.
 
 Timing budgets
 --------------
@@ -592,14 +607,21 @@ Each partition is timed alone with the budgets below, which the partition's cons
 
 The top's budgets are the specification's: windows 450 ps in and 450 ps on ready, vectors 500 ps, configuration 550 ps each way, passing bus 380 ps, and 2 ns for all ports in ``shift``. A flat timing run across both levels checks that the two sets add up.
 
-The passing bus has two register stages, at the south and north edges, about 320 um apart. With 100 ps from clock to output and about 160 ps of wire, it meets the 952 ps period with room to spare, and arrives at ``pass_out`` two edges after ``pass_in``, within the three cycles allowed.
+The passing bus has two register stages, in the south and north strips, about 350 um apart. With 100 ps from clock to output and about 175 ps of wire, it meets the 952 ps period with room to spare, and arrives at ``pass_out`` two edges after ``pass_in``, within the three cycles allowed.
 
 SLVT cells may be at most 35% of the cells at each level. We map to RVT first and use LVT and SLVT only where a path needs them.
+
+The vector output
+~~~~~~~~~~~~~~~~~
+
+``vec_ready`` acts in the cycle in which it is seen. It enters the merge without a register and reaches only the enables of the output and skid clock gates and the two valid flags, so a vector can leave every cycle and a stalled vector is neither lost nor repeated. A registered ``vec_ready`` would tell the merge of a transfer a cycle late, and the merge would either offer the taken vector again or drop ``vec_valid`` for a cycle after each transfer (500 Mpps against the 893 needed).
+
+A clock gate runs ahead of its registers by the depth of the tree behind it. With one output gate and one skid gate for the whole vector, each gate sat at the root of a subtree of about 300 ps along the east strip, and ``vec_ready`` missed the gate enables by 44 ps at sign-off (Top routing 2). The output and skid registers now have one gate for each data slice, the eight 96-bit slices that the merge's select copies already use (``SELECT_COPIES`` = 8), and each gate stands beside its slice's registers. Port and status of the output register load on the free clock with an enable, and those of the skid stage on the first slice's gate. Setup on ``vec_ready`` at SS is to be confirmed at placement and at sign-off by the release run.
 
 Power and IR drop
 -----------------
 
-Bumps on a 50 um pitch over the top, alternating VDD and VSS, feed M9 and M8. Over 434 x 348 um that is 9 x 7 = 63 bumps. M7 and M6 straps carry the current down to the partitions' M5 straps and to the top's rails.
+Bumps on a 50 um pitch over the top, alternating VDD and VSS, feed M9 and M8. ``scripts/bumps.tcl`` centres them on the die, as many each way as fit with a 16 um pad at both ends, int((die - 16) / 50) + 1. Over 449.334 x 370.170 um that is 9 x 8 = 72 bumps. The feed points in the top's sign-off configuration follow from the same script and the floorplan's die, and ``make bump-sources`` writes them. M7 and M6 straps carry the current down to the partitions' M5 straps and to the top's rails.
 
 The specification allows 3% of static drop on each rail at 1.25 times the power of the virus workload. Static drop scales with current, so at the virus's own power the limit is 3 / 1.25 = 2.4%. Drops of the two levels add, and we share the 2.4% as follows:
 
@@ -610,15 +632,26 @@ The specification allows 3% of static drop on each rail at 1.25 times the power 
      - share at virus power
      - reason
    * - partition
-     - 0.6%
-     - short paths from the M5 straps down to the rails
+     - 0.3%
+     - short paths from the M5 straps down to the rails. The routed partition at the RTL freeze dropped 0.16% from its own pins (Partition route 1, run 6)
    * - top
-     - 1.8%
-     - bumps, M9 to M6, into the partitions' pins
+     - 2.1%
+     - the longer paths from the bumps, M9 to M6, down to the partitions' pins
 
-Each level signs off at its share. The figure for the requirement is a flat analysis of the whole cluster at 1.25 times the virus power, with 5 mW for each 256x128 SRAM and 3 mW for each 256x64. The SRAMs add 2 x 5 + 2 x 3 = 16 mW a partition and 96 mW a cluster. Power is taken at the slow corner, from the ``+test=virus`` run. Because the SRAM figures are stated rather than extracted, the drop and the hot-spot map are estimates.
+Each level signs off at its share, at the virus power. The first split, 0.6% and 1.8%, left the partition well under its share and the top over it. The top alone read 2.55% on VDD and 2.57% on VSS in Top routing 2, still above 2.1%, and that drop is being analysed by layer and by the points where each partition's current enters the top's analysis.
 
-The flop banks of the window registers, the header vectors and the merge draw most of the virus current, and clock buffers crowd them. No 20 x 20 um bin of standard cells may exceed twice their average power density. We give those banks a lower placement density and pad the clock buffers beside them. The rule compares a bin with the average at the same load. It therefore holds at 1.25 times the virus power if it holds at the virus power.
+The figure for the requirement is a flat analysis of the whole cluster at 1.25 times the virus power, with 5 mW for each 256x128 SRAM and 3 mW for each 256x64. The SRAMs add 2 x 5 + 2 x 3 = 16 mW a partition and 96 mW a cluster. Power is taken at the slow corner, from the ``+test=virus`` run. Because the SRAM figures are stated rather than extracted, the drop and the hot-spot map are estimates. The flat figure counts for the requirement only once the flat analysis, loaded as the top's sign-off loads it, gives the top's sign-off figure on the same layout within 10%.
+
+The flop banks of the window registers, the header vectors and the merge draw most of the virus current, and clock buffers crowd them. No 20 x 20 um bin of standard cells may exceed twice their average power density. The rule compares a bin with the average at the same load. It therefore holds at 1.25 times the virus power if it holds at the virus power.
+
+The hottest bins lie in each partition's context windows, whose registers and byte multiplexers toggle at every state under the virus (3.09 times the mean in Hot spots 1). Placement spreads cells to an even density, so they stay as hot as their power per area, and padding alone did not bring them under twice the mean without losing the route. We place them as follows:
+
+- Each context window's registers and byte multiplexers go into an exclusive region of its own, 48 x 13.3 um (640 um2), from x = 12 um, centred at 30% (context 0) and 70% (context 1) of the core height. The two regions are more than a 20 um bin apart.
+- A window draws about 0.48 mW at the virus activity, and the rows' mean in the new outline is about 0.51 uW/um2, so each region runs at about 1.5 times the mean (estimates).
+- The shift logic that both windows share, and the extractor's lane registers with the field multiplexers ahead of them, are padded by 4 sites on each side.
+- The leaf clock buffers of the regions stand outside the fences and are padded by 4 sites on each side.
+
+Two earlier attempts, with padding alone, are recorded in Hot spots 1. The bins of this placement are to be confirmed by the release run.
 
 Verification
 ------------
@@ -652,6 +685,8 @@ The interface specification comes first, then a reference model in ``model/`` th
      - the bus reset alone with the passing bus toggling, with a word in the first cycle after it, and once in test mode
    * - ``+test=backpressure``
      - ``vec_ready`` and ``cfg_out_ready`` low in patterns, with contexts finishing into a full output
+   * - ``+test=ready_drop``
+     - ``vec_ready`` high with one vector a cycle, then low for one cycle after each transfer, then low for two cycles after each transfer, with every port's windows waiting. No vector may be lost, repeated or reordered. CI runs it on the RTL, and the sign-off's bench check does not
    * - ``+test=errors``
      - every parse status and every reply status
 
@@ -674,9 +709,9 @@ The findings of the design review and the test or run that covers each are kept 
 Status
 ------
 
-The RTL is frozen at commit ``57015a2``, the last change to ``rtl/``. The first full pass of both levels to GDS and sign-off called for no RTL change: every fault it found had its cause in the flow, as the run records say. From here on an RTL change needs a reason from a report, a review or a failing test, and the partition outline below joins the specification's limits.
+The RTL was frozen at commit ``57015a2``. The first full pass of both levels to GDS and sign-off called for no RTL change: every fault it found had its cause in the flow, as the run records say. From here on an RTL change needs a reason from a report, a review or a failing test, and the partition outline below joins the specification's limits. The one change since the freeze splits the merge's output and skid clock gates by data slice, for the sign-off miss on ``vec_ready`` (see "The vector output").
 
-.. list-table:: Sizes at the freeze (runs partition-route-1, run 6, and top-route-2)
+.. list-table:: Sizes at the freeze (Partition route 1, run 6, and Top routing 2)
    :header-rows: 1
 
    * - level
@@ -691,3 +726,5 @@ The RTL is frozen at commit ``57015a2``, the last change to ``rtl/``. The first 
      - 425.41 x 348.03
      - 9,085 of its own, 164,744 cells over all levels
      - 82.6% with the partitions, of a 425.41 x 347.49 um core
+
+Both outlines have since been derived again from these layouts (see "Floorplan"): 200.66 x 100.71 um for a partition and 449.334 x 370.170 um for the top, against the specification's goals of at most 20,400 and 168,000 um2 of die. Their utilization and cell areas are to be confirmed by the release run.
