@@ -5,11 +5,16 @@ set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/prs_partitio
 set scan_record [file join [file dirname $def_file] scan chains.tsv]
 
 # TARGETS
-# Utilization counts cells, taps and SRAMs over the core.
-set utilization_range {45.0 51.0}
+# Utilization counts cells, taps and SRAMs over the core, without fill: 48% once the tree
+# and repairs are in, which is about 45% at placement.
+if {[string match *6_final* $def_file]} {
+  set utilization_range {46.0 50.0}
+} else {
+  set utilization_range {43.0 47.0}
+}
 set aspect_range {1.8 2.2}
 set channel_range {19.5 20.5}
-set gap_range {6.5 7.5}
+set gap_range {7.6 8.6}
 set datapath_width_min 100.0
 set allowed_layers {M2 M3 M4 M5}
 set chain_length_max 400
@@ -48,6 +53,7 @@ set core_height [um [$core dy]]
 set used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
@@ -205,7 +211,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getName] ni [concat M1 $allowed_layers]} {
         lappend high_shapes [$net getName]
       }

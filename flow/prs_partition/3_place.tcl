@@ -5,6 +5,76 @@ source [file join [file dirname [info script]] .. scan stitch.tcl]
 open_stage 2_pdn
 apply_constraints
 
+# CONTEXT WINDOW REGIONS
+# A window's cells are its registers and the byte multiplexers right ahead of them. Cells
+# one level further ahead that feed both windows are the shared shift logic.
+set block [ord::get_db_block]
+proc data_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction == input && name == D"]
+  }
+  return $pins
+}
+proc cell_names {cells} {
+  lsort -unique [lmap cell $cells { get_full_name $cell }]
+}
+set window_cells {}
+set window_inputs {}
+set window_cones {}
+foreach context {0 1} {
+  set registers [get_cells -filter "is_sequential == true" u_window_buffer.g_context\[$context\].*]
+  lappend window_cells [cell_names $registers]
+  lappend window_inputs [cell_names [get_fanin -to [data_pins $registers] -levels 1 -only_cells]]
+  lappend window_cones [cell_names [get_fanin -to [data_pins $registers] -levels 2 -only_cells]]
+}
+set shared_cells {}
+foreach name [lindex $window_cones 0] {
+  if {$name in [lindex $window_cones 1] && [[[$block findInst $name] getMaster] getType] eq "CORE"
+      && ![[[$block findInst $name] getMaster] isSequential]} {
+    lappend shared_cells $name
+  }
+}
+set core [$block getCoreArea]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set region_height [expr {$context_region_area / $context_region_width}]
+foreach context {0 1} centre $context_region_centres {
+  set members [lindex $window_cells $context]
+  foreach name [lindex $window_inputs $context] {
+    if {$name ni $shared_cells && $name ni $members} {
+      lappend members $name
+    }
+  }
+  set south [expr {$core_south + $centre * $core_height - $region_height / 2}]
+  set region [odb::dbRegion_create $block context_$context]
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu $context_region_west] [ord::microns_to_dbu $south] \
+    [ord::microns_to_dbu [expr {$context_region_west + $context_region_width}]] \
+    [ord::microns_to_dbu [expr {$south + $region_height}]]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region context_$context]
+  foreach name $members {
+    $group addInst [$block findInst $name]
+  }
+  puts [format "Region context_%d: %d cells, %.1f x %.1f um from (%.1f, %.1f)" $context \
+    [llength $members] $context_region_width $region_height $context_region_west $south]
+}
+
+# The extractor's lane registers and the field multiplexers ahead of them draw the next most
+# power per area, beside the shift logic, so they are padded the same way.
+set lane_registers [get_cells -filter "is_sequential == true" u_extractor.lane_data*]
+foreach name [cell_names [get_fanin -to [data_pins $lane_registers] -levels 2 -only_cells]] {
+  set master [[$block findInst $name] getMaster]
+  if {[$master getType] eq "CORE" && ![$master isSequential]} {
+    lappend shared_cells $name
+  }
+}
+set padded [concat [lsort -unique $shared_cells] [cell_names $lane_registers]]
+set_placement_padding -instances [get_cells $padded] \
+  -left $shared_logic_padding -right $shared_logic_padding
+puts "Shift and field logic: [llength $padded] cells padded"
+
 # GLOBAL PLACEMENT
 # The scan enable gets its tree once the flops are placed. Until then its port is kept out of
 # timing and repair, because an unbuffered enable on thousands of flops would steer the

@@ -102,6 +102,10 @@ puts "Clock: [llength $sram_clock_pins] SRAM clock pins held back, [llength $fre
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# Scan chains reordered along the tree
+source [file join [file dirname [info script]] .. scan restitch.tcl]
+restitch_scan_chains [file join $build_dir scan]
+
 # Each SRAM is clocked from the parent net of the nearest ungated leaf, through a buffer of
 # the leaf's own kind. Its clock pin loads about as much as a full leaf, so a leaf that took
 # it as well would run late.
@@ -131,6 +135,27 @@ foreach iterm $sram_clock_pins {
     -buffer_name clkbuf_sram -net_name clknet_sram
   puts "Clock: [$inst getName] clocked from [$parent getName], beside [$leaf_buffer getName]"
 }
+
+# The leaf buffers of the context window regions stand outside their fences, where they
+# would crowd the hottest rows, so they get room of their own.
+set window_leaves {}
+foreach group [$block getGroups] {
+  if {![string match context_* [$group getName]]} continue
+  foreach inst [$group getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend window_leaves [[$driver getInst] getName]
+    }
+  }
+}
+set window_leaves [lsort -unique $window_leaves]
+if {[llength $window_leaves]} {
+  set_placement_padding -instances [get_cells $window_leaves] \
+    -left $context_clock_padding -right $context_clock_padding
+}
+puts "Clock: [llength $window_leaves] leaf buffers of the context windows padded"
 detailed_placement
 
 # TIMING AFTER THE TREE

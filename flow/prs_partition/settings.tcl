@@ -1,11 +1,11 @@
 # FLOORPLAN
-# The placed netlist of five lanes, with scan flops, the scan enable tree and the repairs of
-# placement, holds 8,940 um2 of cells, taps and SRAMs, which fill 48% of the core below. The
-# height keeps gaps of about 7 um beside the SRAM columns, because some 230 signals pass
-# through them between the engine channel and the datapath, so the outline is 1.96:1.
+# The routed partition at RTL freeze holds 9,614 um2 of cells, taps and SRAMs after the tree
+# and repair, which fill 48% of the core below (200.12 x 100.17 um, 2.00:1). It places at
+# about 45%. The gaps of about 8 um beside the SRAM columns carry some 230 signals between
+# the engine channel and the datapath.
 set core_margin 0.27
-set core_rows 361
-set core_sites 3540
+set core_rows 371
+set core_sites 3706
 
 # SRAM COLUMNS
 # Columns from the east edge inward: T1 against the edge with its pins to the west, the
@@ -14,7 +14,7 @@ set core_sites 3540
 set transition_master fakeram_256x128
 set action_master fakeram_256x64
 set engine_channel 20.0
-set sram_gap_south 6.75
+set sram_gap_south 8.1
 set macro_halo {2.0 1.08}
 
 # The upper action SRAM's lowest output pin lies 48 nm above its edge, so the stacked pair
@@ -53,7 +53,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 }
 set pin_groups [list \
-  windows     left   M4 {1.0 97.0}    {hdr_data[*] hdr_valid hdr_ready} \
+  windows     left   M4 {1.0 99.0}    {hdr_data[*] hdr_valid hdr_ready} \
   vectors     bottom M5 {2.0 104.0}   {vec_data[*] vec_beat vec_status[*] vec_valid vec_ready} \
   scan_west   top    M5 {2.0 56.0}    $scan_pins_west \
   requests    top    M5 {60.0 92.0}   {cfg_req_data[*] cfg_req_last cfg_req_valid cfg_req_ready} \
@@ -74,6 +74,19 @@ set strap_width 0.12
 set strap_pitch 2.88
 set strap_offset 0.72
 
+# CONTEXT WINDOW REGIONS
+# Each context window's registers and byte multiplexers draw about 0.48 mW at the virus
+# activity, and the rows' mean is about 0.51 uW per um2 in this outline. A fenced region of
+# 640 um2 each keeps them at 1.5 times the mean. The regions lie north and south of the
+# shift logic that both windows share, more than a 20 um bin apart, and that logic and the
+# clock buffers beside the regions are padded.
+set context_region_width 48.0
+set context_region_area 640.0
+set context_region_west 12.0
+set context_region_centres {0.3 0.7} ;# of the core height, context 0 south
+set shared_logic_padding 4
+set context_clock_padding 4
+
 # PLACEMENT
 # Over six seeds, a target density of 0.50 placed as fast as 0.58 and spreads the datapath
 # more for its wires. At 0.45 the engine's loop paths grew long.
@@ -82,6 +95,7 @@ set place_density 0.50
 # CLOCK TREE
 # Clock wires are estimated on M5, whose resistance is about a third of the platform's clock
 # wire. The skew bound leaves room under the 100 ps that the top and the partitions share.
+# A bound of 20 ps made the tree deeper and took more hold buffers, not fewer.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
