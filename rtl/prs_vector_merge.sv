@@ -21,7 +21,7 @@ module prs_vector_merge
   input  logic                                 vec_ready
 );
 
-  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_COPIES = 8;
   localparam int SLICE_BITS = VECTOR_BITS / SELECT_COPIES;
 
   // ASSEMBLY REGISTERS
@@ -59,8 +59,8 @@ module prs_vector_merge
   logic                                   out_free;
   logic                                   load_out;
   logic                                   load_skid;
-  logic                                   out_clk;
-  logic                                   skid_clk;
+  logic [SELECT_COPIES-1:0]               out_clk;       // one gate per data slice
+  logic [SELECT_COPIES-1:0]               skid_clk;
 
   // BEAT INTAKE
   assign beat_ready = ~full_q;
@@ -161,24 +161,29 @@ module prs_vector_merge
 
   // OUTPUT STAGE
   // The arbiter looks only at the skid flag, so vec_ready reaches no more
-  // than the two clock gate enables and the two valid flags.
+  // than the clock gate enables and the two valid flags. Each data slice has
+  // its own output and skid gates beside its registers. A single gate for
+  // the whole vector sat at the root of a 300 ps subtree along the east
+  // strip, and vec_ready missed its enable by 44 ps at sign-off.
   assign out_free = !vec_valid_q | vec_ready;
   assign load_out = out_free & (skid_valid_q | take);
   assign load_skid = take & !out_free;
 
-  prs_clock_gate u_out_gate (
-    .clk       (core_clk),
-    .enable    (load_out),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
-  );
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_slice_gate
+    prs_clock_gate u_out_gate (
+      .clk       (core_clk),
+      .enable    (load_out),
+      .test_mode (test_mode),
+      .gated_clk (out_clk[c])
+    );
 
-  prs_clock_gate u_skid_gate (
-    .clk       (core_clk),
-    .enable    (load_skid),
-    .test_mode (test_mode),
-    .gated_clk (skid_clk)
-  );
+    prs_clock_gate u_skid_gate (
+      .clk       (core_clk),
+      .enable    (load_skid),
+      .test_mode (test_mode),
+      .gated_clk (skid_clk[c])
+    );
+  end
 
   // The skid flag is copied for the same reason as the grant.
   always_ff @(posedge core_clk) begin
@@ -196,13 +201,17 @@ module prs_vector_merge
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    for (int c = 0; c < SELECT_COPIES; c++) begin
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_slice
+    always_ff @(posedge out_clk[c]) begin
       if (skid_select_q[c]) begin
         vec_data_q[c*SLICE_BITS +: SLICE_BITS] <= skid_data_q[c*SLICE_BITS +: SLICE_BITS];
       end else begin
         vec_data_q[c*SLICE_BITS +: SLICE_BITS] <= grant_data[c*SLICE_BITS +: SLICE_BITS];
       end
+    end
+
+    always_ff @(posedge skid_clk[c]) begin
+      skid_data_q[c*SLICE_BITS +: SLICE_BITS] <= grant_data[c*SLICE_BITS +: SLICE_BITS];
     end
   end
 
@@ -221,8 +230,7 @@ module prs_vector_merge
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= grant_data;
+  always_ff @(posedge skid_clk[0]) begin
     skid_port_q <= grant_port;
     skid_status_q <= grant_status;
   end
