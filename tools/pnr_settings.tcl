@@ -10,9 +10,3 @@ proc routed_repair {rules setup_margin hold_margin slew_margin cap_margin} {
     -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
-
-# LAYERS OF NETS
-# The routers and repairs keep the named nets to the layers from low to high.
-proc keep_nets_on_layers {names low high} {
-  set_net_routing -layers $low-$high [get_nets $names]
-}
