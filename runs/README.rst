@@ -171,3 +171,36 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 148,060 die, 9,085 top cells, 82.6% used
      - ``top-route-2.rst``; picture ``prs_cluster-final.png``
+   * - partition-route-2, trial without regions
+     - ``8861e90`` without the regions
+     - prs_partition
+     - routed, flow figures
+     - +53.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 20,209 die, 48.1% used
+     - hot-spot estimate 4.41; ``partition-route-2.rst``
+   * - partition-route-2, trial at a 20 ps skew bound
+     - ``8861e90`` at 20 ps
+     - prs_partition
+     - routed, flow figures
+     - -10.1
+     - -10.1
+     - +8.2
+     - 0
+     - 0
+     - 20,209 die, 48.8% used
+     - 6,143 hold buffers at the tree; hot-spot estimate 2.95
+   * - partition-route-2
+     - ``8861e90``
+     - prs_partition
+     - sign-off, whole: PASS
+     - +25.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 20,209 die, 5,188 cells, 47.2% used
+     - ``partition-route-2.rst``

@@ -22,16 +22,16 @@ prs_partition,bench_cycles,3891
 prs_partition,bench_port_mpps,200
 prs_partition,bench_workload_end_ns,3891.8
 prs_partition,bench_workload_start_ns,668.8
-prs_partition,cell_area_um2,5342.14
-prs_partition,core_area_um2,18632.4
-prs_partition,die_area_um2,18788.5
+prs_partition,cell_area_um2,5187.55
+prs_partition,core_area_um2,20046.4
+prs_partition,die_area_um2,20208.9
 prs_partition,excepted_endpoints,96
 prs_partition,exceptions,8
-prs_partition,hold_slack_ns,0.009456
+prs_partition,hold_slack_ns,0.00622
 prs_partition,max_delays_ns,1
 prs_partition,period_ns,1
-prs_partition,power_mw,35.473
-prs_partition,setup_slack_ns,0.034477
+prs_partition,power_mw,36.6366
+prs_partition,setup_slack_ns,0.02523
 prs_partition,synth_cells,24908
 prs_partition,timed_endpoints,29234
-prs_partition,wire_length_um,327755
+prs_partition,wire_length_um,463274
