@@ -37,8 +37,17 @@ cts: place
 route: cts
 	$(STAGE) $(LEVEL) 5_route $(STAGE_INPUTS)
 
+# The partition reports its registers' clock arrival, which the top's tree balances to.
+LATENCY_CORNERS = SS FF
 finish: route
 	$(STAGE) $(LEVEL) 6_finish $(STAGE_INPUTS) $(PNR_SETTINGS)
+ifeq ($(LEVEL),prs_partition)
+	for corner in $(LATENCY_CORNERS); do \
+	  BUILD_DIR=$(BUILD_DIR) CORNER=$$corner OUTPUT=$(BUILD_DIR)/abstract/$(LEVEL)_latency_$$corner.tsv \
+	    $(PNR) -threads 1 scripts/register_latency.tcl > $(BUILD_DIR)/logs/latency_$$corner.log 2>&1 || \
+	    { echo "register latency at $$corner failed, see $(BUILD_DIR)/logs/latency_$$corner.log"; exit 1; }; \
+	done
+endif
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, with one corner loaded, from that
@@ -230,6 +239,10 @@ flat-cases: flat-levels
 # the top's latest layout.
 IR_DIR = build/ir
 IR_THREADS = 4
+# The drop solver that the sign-off runs: the router's draws a macro's current spread over its
+# pins, and read the top 44% below the sign-off on the same inputs.
+IR_TOOL = openroad -exit -no_splash
+export IR_TOOL
 IR_PARTITION_RUN ?= build/so_partition_full
 IR_TOP_RUN ?= build/so_cluster_full
 TOP_POWER ?= $(IR_TOP_RUN)/power/instances.tsv
@@ -243,7 +256,12 @@ endif
 IR_ARGS = --top-def $(IR_TOP_DEF) --partition-def $(IR_PARTITION_RUN)/layout/final.def \
 	--partition-power $(IR_PARTITION_RUN)/power/instances.tsv $(IR_TOP_POWER)
 
-.PHONY: flat-ir hot-spots flat-ir-cases hot-spots-cases
+.PHONY: flat-ir hot-spots flat-ir-cases hot-spots-cases bump-sources
+
+# The top's sign-off feeds the grid at its bumps, which follow from the die.
+bump-sources:
+	$(MAKE) floorplan LEVEL=prs_cluster
+	scripts/write_bump_sources.py build/prs_cluster/1_floorplan.def signoff/prs_cluster.toml
 
 flat-ir:
 	@test -f $(IR_TOP_DEF) || { echo "flat-ir: no top layout $(IR_TOP_DEF)"; exit 2; }
@@ -259,10 +277,29 @@ flat-ir-cases:
 	@test -f $(IR_TOP_DEF) || { echo "flat-ir-cases: no top layout $(IR_TOP_DEF)"; exit 2; }
 	mkdir -p $(IR_DIR)/cases
 	tclsh scripts/bumps.tcl $(IR_TOP_DEF) > $(IR_DIR)/cases/bumps.toml
-	tests/cases/ir_bad_inputs.py $(IR_ARGS) --feed-points $(IR_DIR)/cases/bumps.toml --out $(IR_DIR)/cases
+	tests/cases/ir_bad_inputs.py $(IR_ARGS) --feed-points $(IR_DIR)/cases/bumps.toml --out $(IR_DIR)/cases \
+	  --partition-lef $(IR_PARTITION_LEF)
 
 hot-spots-cases:
 	tests/cases/hot_bad_inputs.py $(IR_ARGS) --out $(IR_DIR)/cases
+
+# The top alone, loaded as its sign-off run loads it (each partition one instance drawing its
+# own run's power, the bumps of the run's die), must read that run's drop within 10%. ngspice
+# then solves the same network again for the drop of every node by layer.
+IR_PARTITION_LEF ?= build/prs_partition/abstract/prs_partition.lef
+
+.PHONY: flat-ir-reconcile ir-maps
+
+flat-ir-reconcile:
+	mkdir -p $(IR_DIR)/reconcile
+	tclsh scripts/bumps.tcl $(IR_TOP_RUN)/layout/final.def > $(IR_DIR)/reconcile/bumps.toml
+	scripts/flat_ir.py --reconcile --top-def $(IR_TOP_RUN)/layout/final.def --top-power $(IR_TOP_RUN)/power/instances.tsv \
+	  --partition-power $(IR_PARTITION_RUN)/power/instances.tsv --partition-lef $(IR_PARTITION_LEF) \
+	  --feed-points $(IR_DIR)/reconcile/bumps.toml --scale 1.0 --layers --out $(IR_DIR)/reconcile --threads $(IR_THREADS)
+
+# Pictures of the last flat-ir and hot-spots runs
+ir-maps:
+	scripts/ir_maps.py --ir-dir $(IR_DIR) --out $(IR_DIR)/maps
 
 # Constraints and taps, on the placed layout where there is one.
 EARLY_INPUT = $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(BUILD_DIR)/synth/netlist.v)
@@ -282,3 +319,20 @@ signoff:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# POWER VIRUS
+# The bench's virus workload on the RTL and on the final netlists of both levels, after
+# make finish at each. Its activity for power analysis lands in build/virus: the partition's
+# cell pins under prs_tb/dut/u_partition0 and the whole cluster's under prs_tb/dut.
+VIRUS_DIR = build/virus
+
+.PHONY: virus virus-cases
+
+virus:
+	scripts/run_virus.sh --out $(VIRUS_DIR)
+
+# Bad inputs, each of which must fail: the partition's netlist with an output bit inverted,
+# the simulator's activity by net read as it is, and the activity with a net left out.
+virus-cases:
+	tests/cases/virus_bad_inputs.sh build/prs_partition/6_final.v $(VIRUS_DIR)/nets/partition.saif \
+	  $(VIRUS_DIR)/cases

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] .. flow common load.tcl]
+source [file join flow $level settings.tcl]
+
+# Clock arrival at every register of the block after the clock port, at one corner, from the routed layout and
+# its extraction. The top balances a partition's clock pin to the mean of these. SRAMs are
+# left out, because they hang on the tree apart from the registers.
+set corner $::env(CORNER)
+foreach lib [dict get $liberty_files $corner] {
+  read_liberty $lib
+}
+read_db [file join $build_dir 6_final.odb]
+set ::clock_tree_built 1
+apply_constraints
+read_spef [file join $build_dir 6_final.spef]
+
+# Arrivals count from the clock port, past the driving cell that the constraints give it.
+set port_arrival [get_property [get_ports core_clk] arrival_max_rise]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} continue
+  if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {$arrival - $port_arrival}]
+}
+if {![llength $arrivals]} {
+  error "no clocked register pins"
+}
+set count [llength $arrivals]
+set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / $count}]
+set file [open $::env(OUTPUT) w]
+puts $file "corner\tregisters\tearliest_ps\tmean_ps\tlatest_ps"
+puts $file [format "%s\t%d\t%.1f\t%.1f\t%.1f" $corner $count \
+  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+close $file
+puts [format "Register clock arrival at %s: %d registers, earliest %.1f, mean %.1f, latest %.1f ps" \
+  $corner $count [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
