@@ -238,7 +238,9 @@ foreach {name place} $partition_places {
   # A vector bit repeats at its pin, just south of the partition, since the partition's
   # own driver is weak. In the west column it repeats again in the vertical channel, at
   # the height of the registers that it feeds, which the seed placement lines up with the
-  # output pins of that bit. In the east column repair buffers the rest of the way.
+  # output pins of that bit. In the east column repair buffers the rest of the way. The
+  # south row's wires to the channel run in the south strip, where the router took M2 and
+  # M3 with a hundred vias and a long one read 0.46 ns of slew, so those repeat halfway too.
   # They stand in a few rows, in turn, because one row under the pins has room for about
   # half of them.
   set pin_y [expr {([$box yMin] / double($dbu)) - $partition_halo - $row_height}]
@@ -253,6 +255,10 @@ foreach {name place} $partition_places {
       set heights [lmap cell [get_fanout -from [get_pins $name/$pin] -endpoints_only -only_cells] {
         lindex [[$block findInst [get_full_name $cell]] getLocation] 1
       }]
+      if {[lindex $place 1] == 0 && $channel_x - $x > $strip_leg} {
+        lassign [repeat_net $wire [expr {($x + $channel_x) / 2}] $y vector] feed wire
+        lappend held_nets $feed
+      }
       set y [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights]) / $dbu}]
       lassign [repeat_net $wire $channel_x $y vector] feed wire
       lappend vector_repeaters [lindex $repeaters end]
@@ -355,7 +361,32 @@ set held_nets [get_nets [lsort -unique $held_nets]]
 unset_dont_touch $held_nets
 stitch_scan_chains $scan_chain_plan $scan_chain_limit $buffer_master [file join $build_dir scan] \
   $scan_first_port
+
+# A scan input or scan output buffer on a held bus wire would hang a stub on it the length
+# of the link, out of repair's reach. Each such load gets a buffer beside the driving flop,
+# and the link behind that buffer is left to repair.
+set link_buffers 0
+foreach net $held_nets {
+  set net [$block findNet [get_full_name $net]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI" && ![string match scan_out_buffer_* [[$iterm getInst] getName]]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_link_buffer_$link_buffers]
+    set link [odb::dbNet_create $block scan_link_$link_buffers]
+    $iterm disconnect
+    $iterm connect $link
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+  }
+}
+puts "Scan links off held bus wires: $link_buffers buffered"
 set_dont_touch $held_nets
+
 set scan_inputs {}
 for {set port $scan_first_port} {$port < $scan_first_port + [tcl::mathop::+ {*}[dict values $scan_chain_plan]]} {incr port} {
   set pin [[$block findBTerm "scan_in\[$port\]"] getBBox]
@@ -371,8 +402,10 @@ set_dont_touch [get_cells [concat $scan_cells $scan_inputs scan_out_buffer_*]]
 set_dont_touch [get_nets $scan_nets]
 
 # REPAIR
+# Slews on the long buses read up to 0.57 ns once extracted, where the estimates here met
+# the limit, so repair keeps a margin from the start.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # DETAILED PLACEMENT
 foreach inst $held {

@@ -2,12 +2,77 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] resets.tcl]
 source [file join [file dirname [info script]] .. scan stitch.tcl]
 
+# PARTITION LATENCY
+# The tree builder takes a partition's insertion delay from its view, which gives the latest
+# register. Flat timing counts port budgets from the mean of all registers, so the tree is
+# built with copies of the views whose clock tree paths are shortened to the mean that the
+# partition reports. Only the tree builder reads them.
+proc partition_latency {corner} {
+  set file [file join [file dirname $::partition_lef] prs_partition_latency_$corner.tsv]
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {[llength $lines] != 2 || [lindex [split [lindex $lines 0] "\t"] 3] ne "mean_ps"} {
+    error "unreadable partition latency report $file"
+  }
+  lassign [split [lindex $lines 1] "\t"] file_corner registers earliest mean latest
+  if {$file_corner ne $corner} {
+    error "$file is for corner $file_corner, not $corner"
+  }
+  return $mean
+}
+
+# The shift is the view's latest path at its smallest input slew less the mean.
+proc shortened_view {corner mean} {
+  set channel [open [dict get $::partition_libs $corner]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> latest]} {
+    error "no max clock tree path in the $corner view"
+  }
+  set shift [expr {$latest - $mean}]
+  puts [format "Partition view at %s: clock tree paths %.1f ps shorter, from %.1f to the mean %.1f" \
+    $corner $shift $latest $mean]
+  set result ""
+  set shortened 0
+  while {[regexp -indices {timing_type : (min|max)_clock_tree_path;} $text match]} {
+    set head [string range $text 0 [lindex $match 1]]
+    set text [string range $text [expr {[lindex $match 1] + 1}] end]
+    foreach kind {cell_rise cell_fall} {
+      set pattern [string map [list KIND $kind] {KIND\([^)]*\)\s*\{\s*values\("([^"]*)"\)}]
+      if {![regexp -indices $pattern $text -> values]} {
+        error "no $kind table after a clock tree path in the $corner view"
+      }
+      set numbers [split [string range $text {*}$values] ,]
+      set numbers [join [lmap value $numbers { format %.2f [expr {$value - $shift}] }] ,]
+      set text [string replace $text {*}$values $numbers]
+    }
+    append result $head
+    incr shortened
+  }
+  append result $text
+  if {$shortened != 2} {
+    error "expected a min and a max clock tree path in the $corner view, found $shortened"
+  }
+  set copy [file join $::build_dir cts_views prs_partition_[string tolower $corner].lib]
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel $result
+  close $channel
+  return $copy
+}
+
+foreach corner [list $setup_corner $hold_corner] {
+  dict set partition_libs $corner [shortened_view $corner [partition_latency $corner]]
+}
+
 # DESIGN
 open_top_corners 3_place
-apply_top_constraints
+apply_top_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc report_corners {title} {
   puts $title
@@ -66,9 +131,32 @@ puts "Bus repeaters: [llength $repeaters], $strong of them on long wires take $l
 
 # CLOCK GATE ENABLES
 # A clock gate runs ahead of its registers by the depth of the tree behind it, which is about
-# 300 ps for the output and skid registers along the whole east strip. The gates between an
-# input port and a clock gate's enable go next to the clock gate, so that only the port's
-# own wire lies on that short path.
+# 300 ps for the output and skid registers along the whole east strip, however few registers
+# each gate drives. A gate whose enable comes from one input port, such as the slice gates
+# behind vec_ready, stands beside that port's pin, and the tree's wire to its registers
+# lies behind the gate instead of ahead of the enable. The gates between an input port and a
+# clock gate's enable go next to the clock gate, so that only the port's own wire lies on
+# that short path.
+set port_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set ports {}
+  foreach start [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only] {
+    if {[get_property $start is_port]} {
+      lappend ports [get_full_name $start]
+    }
+  }
+  set ports [lsort -unique $ports]
+  if {[llength $ports] != 1} continue
+  set pin [[$block findBTerm [lindex $ports 0]] getBBox]
+  set die_box [$block getDieArea]
+  set x [expr {min(max([$pin xCenter], [$die_box xMin] + 2 * $dbu), [$die_box xMax] - 4 * $dbu)}]
+  set y [expr {min(max([$pin yCenter], [$die_box yMin] + 2 * $dbu), [$die_box yMax] - 2 * $dbu)}]
+  $inst setLocation $x $y
+  incr port_gates
+}
+detailed_placement
+puts "Clock gate enables: $port_gates gates moved beside the one input port that enables them"
 set port_cells [dict create]
 foreach cell [get_fanout -from [all_inputs -no_clocks] -only_cells] {
   dict set port_cells [get_full_name $cell] 1
@@ -116,6 +204,58 @@ estimate_parasitics -placement
 report_corners "Clock tree built"
 report_clock_skew -include_internal_latency -digits 1
 report_clock_latency -include_internal_latency -digits 1
+
+# PARTITION CLOCK PINS
+# The tree clocks the top's own registers about 20 ps after the mean that it aims the
+# partitions at. Each partition's pin gets delay buffers until its registers' mean arrival,
+# from the partition's report, lies within the tolerance of the top's own mean.
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock] || [get_name [get_property $pin clocks]] ne "core_clk"} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+set partition_mean [partition_latency $setup_corner]
+set top_mean [top_register_mean]
+proc mean_offset {name} {
+  expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $::partition_mean - $::top_mean}
+}
+
+# A buffer stays only where it brings the partition closer to the top's mean.
+foreach name [dict keys $partition_places] {
+  set added 0
+  while {$added < $partition_delay_limit && [mean_offset $name] < -$partition_mean_tolerance} {
+    set before [mean_offset $name]
+    set iterm [[$block findInst $name] findITerm core_clk]
+    set box [$iterm getBBox]
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/core_clk] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    estimate_parasitics -placement
+    if {abs([mean_offset $name]) < abs($before)} {
+      incr added
+      continue
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "Clock: %s registers %+.1f ps from the top's mean of %.1f, %d delay buffers" $name \
+    [mean_offset $name] $top_mean $added]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # RESET DISTRIBUTION
 # Placement strings the synchronized resets along chains of buffers, which miss the port

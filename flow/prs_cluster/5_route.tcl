@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # DESIGN
 open_top_corners 4_cts
 set ::clock_tree_built 1
-apply_top_constraints
+apply_top_constraints 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # DESIGN
 open_top_corners 5_route
 set ::clock_tree_built 1
-apply_top_constraints
+apply_top_constraints 1
 set block [ord::get_db_block]
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner [file join $build_dir 5_route.spef]
@@ -81,11 +81,12 @@ proc marker_nets {drc_file} {
 report_corners "Detailed route, extracted"
 
 # ECO
-# The repair on the extracted route put 1,075 cells into the east strip, where the buses turn
-# into the merge, and its route did not converge there: 22 markers, then 15, 52 and 24 after
-# three rounds on the nets with markers. The layout goes to fill as routed until the strip
-# has room for it.
-set eco_repair 0
+# The router's own repair extracts, repairs, routes and extracts again, round by round, and
+# takes back a round that made timing worse. Held bus wires that break the slew or load
+# limit once extracted are opened to it first: a vector of the south row ran along the
+# strip on M2 and M3 and read 0.46 ns. The OpenROAD round below put 1,075 cells into the
+# 24 um east strip of the first outline and did not route clean there, so it stands only
+# where the router has no repair of its own.
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
@@ -94,7 +95,29 @@ with_output_to_variable violations {
 }
 set slew_violations [regexp -all {VIOLATED} $violations]
 puts "ECO: setup slack [worst_slack -max], hold slack [worst_slack -min], $slew_violations slew and load violations"
-if {$eco_repair && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations)} {
+set eco_needed [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations}]
+if {$eco_needed && [llength [info commands routed_repair]]} {
+  set instances_before [llength [$block getInsts]]
+  set opened 0
+  foreach name [violating_nets $violations] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      unset_dont_touch [get_nets $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+          unset_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+      }
+      incr opened
+    }
+  }
+  puts "ECO: $opened held nets over the slew or load limit opened to repair"
+  set_cut_resistances
+  routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin
+  set eco_drc_file [report_file 6_finish_eco_drc.rpt]
+  drt::check_drc -output_file $eco_drc_file
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added by repair on extracted wires"
+} elseif {$eco_needed} {
   set before [layout_state]
   set instances_before [llength [$block getInsts]]
   set opened {}

@@ -42,10 +42,13 @@ proc open_top_corners {stage} {
   read_db [file join $::build_dir $stage.odb]
 }
 
-# New cells of the top are RVT and LVT. SLVT is kept back for closing timing later.
-proc apply_top_constraints {} {
+# Placement maps new cells to RVT and LVT. Repair after the tree may also take SLVT, which
+# the top did not use at all, for the port paths that cross a partition or the die.
+proc apply_top_constraints {{slvt 0}} {
   apply_constraints
-  set_dont_use *_ASAP7_75t_SL
+  if {!$slvt} {
+    set_dont_use *_ASAP7_75t_SL
+  }
   set_wire_estimates
 }
 
@@ -61,11 +64,15 @@ proc set_wire_estimates {} {
 }
 
 # FLOORPLAN
-# The die follows from the partition outline, the strips and the channels.
+# The die follows from the partition outline, the strips and the channels. At 24 um the east
+# strip held 3,089 um2 of placed cells in 7,361 um2 of rows, the merge and the repeaters of
+# the vectors that turn into it, and a timing ECO on the routed layout found no room there.
+# The north and south strips hold the passing stages, the configuration unit and the scan
+# and reset trees.
 set strip_west 6.0
-set strip_east 24.0
-set strip_south 14.0
-set strip_north 16.0
+set strip_east 30.0
+set strip_south 22.0
+set strip_north 22.0
 set channel_width 12.0
 
 # Partition origins snap to 0.048 um, the M4 and M5 pitch, so that their pins stay on the
@@ -88,11 +95,13 @@ set partition_places {
 set merge_pattern {^u_vector_merge[./]}
 set config_pattern {^u_config_unit[./]}
 
-# Each reset synchronizer stands at a port's pin or in the middle of the vertical channel. Every
-# gate of the core reset lies south of core_rst_n, so a synchronizer right under that pin puts
-# each gate at the shortest distance from the port through it. The bus reset reaches both
-# passing stages, at the south and north edges, from the middle of the channel.
-set reset_sync_places {u_core_reset_sync core_rst_n u_bus_reset_sync channel}
+# Each reset synchronizer stands at a port's pin or in the middle of the vertical channel. The
+# core reset's second stage launches a one-cycle path to a gate at every handshake port and
+# partition pin, so it stands in the middle of the die. Under the core_rst_n pin it left
+# 520 um to the gate of hdr0_ready, and the ready ports missed by up to 43 ps. The bus
+# reset reaches both passing stages, at the south and north edges, from the middle of the
+# channel.
+set reset_sync_places {u_core_reset_sync channel u_bus_reset_sync channel}
 
 # SCAN
 # The partitions' chains pass through on the first scan ports. The top's own chains follow,
@@ -109,6 +118,7 @@ foreach name {PARTITIONS PARTITION_SCAN_CHAINS TOP_CORE_SCAN_CHAINS TOP_BUS_SCAN
 set scan_first_port [expr {$package(PARTITIONS) * $package(PARTITION_SCAN_CHAINS)}]
 set scan_chain_plan [list {core_clk rise} $package(TOP_CORE_SCAN_CHAINS) {bus_clk rise} $package(TOP_BUS_SCAN_CHAINS)]
 set scan_chain_limit 400
+set scan_edge_domains [list {bus_clk rise}]
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
@@ -169,6 +179,7 @@ set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 set vector_repeater_rows 8
+set strip_leg 100.0 ;# um of south strip a vector wire may run before it repeats
 set pass_stage_rows 3
 
 # A fan-out limit has repair build trees for the synchronized resets. Without one, the
@@ -183,6 +194,9 @@ set hold_corner FF
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set partition_mean_tolerance 5.0
+set partition_delay_limit 4
 
 # Bus repeaters with more wire than this ahead of them (um)
 set long_wire 60
@@ -198,6 +212,9 @@ set removal_buffers 4 ;# ahead of the synchronizers, for removal in shift mode
 
 # REPAIR
 set late_port_buffer BUFx12f_ASAP7_75t_R
+set eco_setup_margin 10
+set route_slew_margin 20
+set route_cap_margin 10
 set setup_margin 5
 set slew_margin 20
 set hold_margin 6

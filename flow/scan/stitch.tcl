@@ -68,6 +68,25 @@ proc order_stripe {flops} {
   concat $west $east
 }
 
+# A domain whose flops line the south and north edges, such as the passing stages, is
+# ordered along them instead: west to east along the south edge and back east to west along
+# the north edge, cut into runs of equal count. Only the run that turns at the east end then
+# has a long link, where vertical stripes gave every chain two.
+proc order_edges {flops} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set south {}
+  set north {}
+  foreach flop $flops {
+    if {[lindex $flop 2] < $middle} {
+      lappend south $flop
+    } else {
+      lappend north $flop
+    }
+  }
+  concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]
+}
+
 # A plan is either a chain count, shared among the domains by their flop counts, or a list
 # of domains and their own chain counts, such as {{core_clk rise} 17 {bus_clk rise} 3}.
 proc domain_shares {domains chain_plan} {
@@ -118,12 +137,21 @@ proc plan_chains {flops chain_plan chain_limit} {
     if {$share < 1 || $count > $share * $chain_limit} {
       error "plan_chains: $count flops in domain '$domain' do not fit $share chains of $chain_limit"
     }
-    set members [lsort -integer -index 1 $members]
+    set along_edges [expr {[info exists ::scan_edge_domains] && $domain in $::scan_edge_domains}]
+    if {$along_edges} {
+      set members [order_edges $members]
+    } else {
+      set members [lsort -integer -index 1 $members]
+    }
     set chains {}
     for {set stripe 0} {$stripe < $share} {incr stripe} {
       set first [expr {$stripe * $count / $share}]
       set last [expr {($stripe + 1) * $count / $share - 1}]
-      lappend chains [order_stripe [lrange $members $first $last]]
+      if {$along_edges} {
+        lappend chains [lrange $members $first $last]
+      } else {
+        lappend chains [order_stripe [lrange $members $first $last]]
+      }
     }
     lappend planned [list $domain $chains]
   }
