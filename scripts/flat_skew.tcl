@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 set clock_name core_clk
 set skew_limit 100.0
+set top_offset_limit 5.0
 set extreme_count 5
 
 # ARRIVALS
@@ -82,9 +83,13 @@ foreach sample $registers {
   dict lappend regions [region [lindex $sample 0]] $sample
 }
 set pins {}
+set top_mean ""
 dict for {region samples} $regions {
   if {![llength $samples]} continue
   lassign [spread $samples] - first last average
+  if {$region eq "top"} {
+    set top_mean $average
+  }
   set line [format "%-14s %8d %9.1f %9.1f %9.1f %8.1f" $region [llength $samples] $first $last $average [expr {$last - $first}]]
   if {$region ne "top"} {
     set arrival [pin_arrival $region]
@@ -96,6 +101,17 @@ dict for {region samples} $regions {
 if {[llength $pins]} {
   puts $channel [format "spread of the partitions' clock pins: %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+}
+
+# Port budgets count from the mean arrival of all registers flat, so the top's own
+# registers, which launch and capture at its ports, must sit at that mean.
+set top_offset ""
+if {[llength $pins]} {
+  if {$top_mean eq ""} {
+    fail "no register of the top itself"
+  }
+  set top_offset [expr {$top_mean - $mean}]
+  puts $channel [format "top's mean against the flat mean: %+.1f ps (at most %.0f either way)" $top_offset $top_offset_limit]
 }
 
 puts $channel ""
@@ -120,16 +136,25 @@ if {[llength $srams]} {
 }
 
 puts $channel ""
-if {$skew > $skew_limit} {
+set missed [expr {$skew > $skew_limit}]
+if {$missed} {
   puts $channel [format "CLOCK SKEW MISSED: %.1f ps over %.0f" $skew $skew_limit]
 } else {
   puts $channel [format "CLOCK SKEW MET: %.1f ps" $skew]
+}
+if {$top_offset ne ""} {
+  if {abs($top_offset) > $top_offset_limit} {
+    puts $channel [format "TOP MEAN MISSED: %+.1f ps from the flat mean" $top_offset]
+    set missed 1
+  } else {
+    puts $channel [format "TOP MEAN MET: %+.1f ps from the flat mean" $top_offset]
+  }
 }
 close $channel
 
 set channel [open $report_file]
 puts [read $channel]
 close $channel
-if {$skew > $skew_limit} {
+if {$missed} {
   exit 1
 }
