@@ -32,8 +32,8 @@ class InputError(Exception):
 def platform():
     script = (
         f"source {{{PLATFORM_TCL}}}\nsource {{{BUMPS_TCL}}}\n"
-        "puts [list [dict get $liberty_files $setup_corner] [file join $platform_dir rcx_patterns.rules] "
-        "$cell_lefs $setup_corner $feed_step $row_height]\n"
+        "puts [list [dict get $liberty_files $setup_corner] $tech_lef $wire_rc_tcl "
+        "$cell_lefs $setup_corner [lindex $bump_straps 0] $row_height]\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -41,11 +41,12 @@ def platform():
     words = tcl_list(result.stdout.strip())
     return {
         "liberty": tcl_list(words[0]),
-        "rules": words[1],
-        "cell_lefs": tcl_list(words[2]),
-        "corner": words[3],
-        "feed_step": float(words[4]),
-        "row_height": float(words[5]),
+        "tech_lef": words[1],
+        "wire_rc": words[2],
+        "cell_lefs": tcl_list(words[3]),
+        "corner": words[4],
+        "strap_width": float(words[5]),
+        "row_height": float(words[6]),
     }
 
 
@@ -91,17 +92,40 @@ def supply_voltage(liberty_files):
     raise InputError(f"no nom_voltage in {liberty_files[0]}")
 
 
-# Resistance of a layer's first RESOVER entry in the extraction rules, kohm per um
-def rule_resistance(rules_file, layer):
-    number = int(layer[1:])
-    with open_text(rules_file) as rules:
-        lines = iter(rules)
-        for line in lines:
+# LAYER RESISTANCES
+# Ohm per square of each metal and ohm per cut of each via layer, as the sign-off's drop check
+# takes them: the platform's wire values (kohm per um) at the layer's minimum width, rounded
+# to the milliohm. M8 and M9, which the platform leaves without a value, take M7's.
+def layer_resistances(kit):
+    widths = {}
+    with open_text(kit["tech_lef"]) as lef:
+        layer = None
+        for line in lef:
             words = line.split()
-            if words[:3] == ["Metal", str(number), "RESOVER"] and len(words) == 4:
-                next(lines)
-                return float(next(lines).split()[3])
-    raise InputError(f"no resistance for {layer} in {rules_file}")
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["END"] and words[1:2] == [layer]:
+                layer = None
+            elif words[:1] == ["WIDTH"] and layer and layer not in widths:
+                widths[layer] = float(words[1])
+    metals, vias = {}, {}
+    with open_text(kit["wire_rc"]) as settings:
+        for line in settings:
+            match = re.match(r"\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)", line)
+            if match:
+                kind, name, value = match.groups()
+                (metals if kind == "layer" else vias)[name] = float(value) * 1e3
+    if not metals or not vias:
+        raise InputError(f"{kit['wire_rc']}: no set_layer_rc resistances")
+    sheets = {}
+    for name, per_um in metals.items():
+        if name not in widths:
+            raise InputError(f"{kit['tech_lef']}: no width for {name}")
+        sheets[name] = round(per_um * widths[name], 3)
+    highest = max(sheets, key=lambda name: int(name[1:]))
+    for number in range(int(highest[1:]) + 1, 10):
+        sheets[f"M{number}"] = sheets[highest]
+    return sheets, {name: round(value, 3) for name, value in vias.items()}
 
 
 def cell_sizes(lef_files):
@@ -386,6 +410,8 @@ def where(x, y, partition_boxes):
 # its own takes, as a stand-in, the partition's mean power for its master, or for a master
 # that the partition lacks, the partition's mean power per area of logic cells.
 def load_design(args, kit):
+    if not args.partition_def:
+        raise InputError("no partition layout: give --partition-def")
     top = def_sections(args.top_def)
     partition = def_sections(args.partition_def)
     top_cells = components(top["COMPONENTS"], top["path"])
@@ -469,6 +495,55 @@ def load_design(args, kit):
     }
 
 
+# The top alone, as its sign-off loads it: each partition is one instance that draws its own
+# run's power, the table's figure with the stated SRAM power added.
+def load_top(args, kit):
+    top = def_sections(args.top_def)
+    top_cells = components(top["COMPONENTS"], top["path"])
+    units = top["units"]
+    places = [cell for cell in top_cells if cell[1] == PARTITION_MASTER]
+    if not places:
+        raise InputError(f"{top['path']}: no {PARTITION_MASTER} instance")
+    sizes = cell_sizes(kit["cell_lefs"])
+    partition_size = cell_sizes([args.partition_lef]).get(PARTITION_MASTER)
+    if not partition_size:
+        raise InputError(f"{args.partition_lef}: no macro {PARTITION_MASTER}")
+    boxes = {name: (x / units, y / units, x / units + partition_size[0], y / units + partition_size[1])
+             for name, _, x, y, _, _ in places}
+    instances = [(name, master, x, y, orient, None) for name, master, x, y, orient, _ in top_cells]
+    check_outline(boxes, instances, sizes, units, [value / units for value in top["die"]])
+
+    macro_mw = {}
+    for item in args.macro_mw:
+        master, _, value = item.partition("=")
+        macro_mw[master] = float(value)
+    partition_power, cells = read_power(args.partition_power)
+    if set(cells.values()) & set(macro_mw) != set(macro_mw):
+        raise InputError(f"{args.partition_power}: no cell column naming every SRAM master")
+    partition_total = sum(partition_power.values()) + sum(macro_mw.get(cell, 0.0) * 1e-3 for cell in cells.values())
+    top_power, cells = read_power(args.top_power)
+    check_run(args.top_power, args.top_def)
+    check_power(args.top_power, top_power, cells, top_cells)
+
+    powers = {}
+    missing = []
+    for name, master, *_ in top_cells:
+        power = partition_total if master == PARTITION_MASTER else top_power.get(plain(name))
+        if power is None:
+            if not PHYSICAL_MASTERS.match(master):
+                missing.append(name)
+                continue
+            power = 0.0
+        powers[name] = power * args.scale
+    if missing:
+        raise InputError(f"{len(missing)} cells have no power, first {missing[0]}")
+    return {
+        "top": top, "places": places, "instances": instances, "boxes": boxes, "units": units,
+        "powers": powers, "macro_mw": macro_mw, "no_mean": set(), "partition_total": partition_total,
+        "die": [value / units for value in top["die"]],
+    }
+
+
 # The top's layout must have been made for this partition's outline: the partitions stay
 # inside the die and apart, and no top cell stands on one.
 def check_outline(boxes, instances, sizes, units, die):
@@ -488,11 +563,19 @@ def check_outline(boxes, instances, sizes, units, die):
 
 
 def input_lines(args, design):
-    lines = [
-        f"  top layout        {args.top_def}",
-        f"  partition layout  {args.partition_def}, placed as {', '.join(place[0] for place in design['places'])}",
-        f"  partition power   {args.partition_power}",
-    ]
+    if getattr(args, "reconcile", False):
+        lines = [
+            f"  top layout        {args.top_def}",
+            f"  partitions        {', '.join(place[0] for place in design['places'])}, each one instance of "
+            f"{args.partition_lef} drawing {design['partition_total'] * 1e3:.2f} mW",
+            f"  partition power   {args.partition_power}",
+        ]
+    else:
+        lines = [
+            f"  top layout        {args.top_def}",
+            f"  partition layout  {args.partition_def}, placed as {', '.join(place[0] for place in design['places'])}",
+            f"  partition power   {args.partition_power}",
+        ]
     if args.top_power:
         lines.append(f"  top power         {args.top_power}")
     else:
@@ -508,7 +591,7 @@ def input_lines(args, design):
 
 def common_arguments(parser):
     parser.add_argument("--top-def", required=True)
-    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--partition-def")
     parser.add_argument("--partition-power", required=True, help="instances.tsv of the partition's sign-off power check")
     parser.add_argument("--top-power", help="instances.tsv of the top's sign-off power check")
     parser.add_argument("--top-stand-in", action="store_true",
@@ -532,36 +615,232 @@ class Report:
         return code
 
 
+# GRID BY LAYER
+# The solver writes each net's network as a SPICE deck, and ngspice solves it again, so that
+# every node's voltage is known, not only the pins'.
+def read_raw(path):
+    data = Path(path).read_bytes()
+    start = data.find(b"Binary:\n")
+    if start < 0:
+        raise InputError(f"{path}: no binary section")
+    head = data[:start].decode()
+    count = int(re.search(r"No. Variables: (\d+)", head).group(1))
+    names = [line.split()[1] for line in head.split("Variables:\n", 1)[1].splitlines()[:count]]
+    values = np.frombuffer(data[start + 8:start + 8 + 8 * count], dtype="<f8")
+    if len(values) != count:
+        raise InputError(f"{path}: {len(values)} values for {count} variables")
+    return names, values
+
+
+def solve_grid(spice, net, out):
+    body = out / f"{net}.network.sp"
+    with open_text(spice) as deck, open(body, "w") as network:
+        for line in deck:
+            if not line.startswith("."):
+                network.write(line)
+    deck = out / f"{net}.solve.sp"
+    deck.write_text(f"* {net} grid\n.include {body.name}\n.options klu\n.control\nset filetype=binary\nop\n"
+                    f"write {net}.raw\n.endc\n.end\n")
+    result = subprocess.run(["ngspice", "-b", deck.name], cwd=out, capture_output=True, text=True)
+    if result.returncode != 0 or not (out / f"{net}.raw").is_file():
+        raise InputError(f"ngspice failed on {deck} with exit {result.returncode}")
+    names, values = read_raw(out / f"{net}.raw")
+    index = {}
+    nodes = []
+    for name, value in zip(names, values):
+        match = re.match(r"v\((\w*?)node_(m\d+)_(-?\d+)_(-?\d+)\)$", name)
+        if match:
+            index[name[2:-1]] = len(nodes)
+            nodes.append((match.group(1) or "node", match.group(2).upper(), int(match.group(3)), int(match.group(4)), value))
+    ends, ohms, sinks = [], [], {}
+    sink = None
+    with open_text(body) as network:
+        for line in network:
+            words = line.split()
+            if line.startswith("R"):
+                ends.append((index[words[1].lower()], index[words[2].lower()]))
+                ohms.append(float(words[3].split("=")[-1]))
+            elif line.startswith("* Sink for "):
+                sink = words[3].split("/")[0]
+            elif line.startswith("I") and sink:
+                sinks[sink] = index[words[1].lower()]
+                sink = None
+    kinds, layers, xs, ys, volts = (np.array(column) for column in zip(*nodes))
+    ends = np.array(ends)
+    return {"kind": kinds, "layer": layers, "x": xs, "y": ys, "volts": volts, "a": ends[:, 0], "b": ends[:, 1],
+            "ohms": np.array(ohms), "sinks": sinks}
+
+
+def layer_report(grid, net, supply, units, design, worst_pin, worst_drop, say):
+    drop = ((supply if net == "VDD" else 0.0) - grid["volts"]) * 1e3
+    kind, layer, a, b = grid["kind"], grid["layer"], grid["a"], grid["b"]
+    x, y = grid["x"] / units, grid["y"] / units
+    current = np.abs(grid["volts"][a] - grid["volts"][b]) / grid["ohms"]
+    sink = grid["sinks"].get(worst_pin)
+    if sink is None or abs(drop[sink] - worst_drop * 1e3) > 1e-3 * worst_drop * 1e3 + 1e-3:
+        raise InputError(f"ngspice does not reproduce the solver's {net} drop at {worst_pin}")
+    x1, y1, x2, y2 = design["boxes"][worst_pin]
+    inside = (x >= x1) & (x <= x2) & (y >= y1) & (y <= y2)
+    metals = sorted(set(layer[kind == "node"]), key=lambda name: int(name[1:]))
+    say(f"{net} grid nodes by layer (mV):")
+    say(f"  {'layer':6} {'nodes':>7} {'worst':>7} {'mean':>6}   over {worst_pin}: {'worst':>6} {'mean':>6}")
+    for name in metals:
+        chosen = (kind == "node") & (layer == name)
+        over = chosen & inside
+        line = f"  {name:6} {int(chosen.sum()):7d} {drop[chosen].max():7.2f} {drop[chosen].mean():6.2f}"
+        if over.any():
+            line += f"   {'':>{len(worst_pin) + 6}}{drop[over].max():6.2f} {drop[over].mean():6.2f}"
+        say(line)
+    cells = kind == "iterm"
+    cells[[grid["sinks"][name] for name in design["boxes"] if name in grid["sinks"]]] = False
+    say(f"  top cell pins: worst {drop[cells].max():.2f} mV")
+
+    # Where the sink's current enters: its ties, and the cuts that feed the pin straps
+    ties = (a == sink) | (b == sink)
+    tied = np.where(a[ties] == sink, b[ties], a[ties])
+    pin_layer = layer[tied][0]
+    rows = np.unique(y[tied])
+    say(f"{worst_pin} on {net}: {current[ties].sum() * 1e3:.2f} mA drawn at one node, tied to {int(ties.sum())} {pin_layer} nodes "
+        f"on {len(rows)} row(s) at y = {', '.join(f'{row:.3f}' for row in rows)} um, "
+        f"{current[ties].min() * 1e3:.3f} to {current[ties].max() * 1e3:.3f} mA each")
+
+    # Current-weighted drop at both ends of each via layer's cuts over the partition, from the
+    # pins' layer up; the differences add up to the drop at the sink.
+    split = []
+    below = drop[sink]
+    label = f"{pin_layer} pins to the sink"
+    number = int(pin_layer[1:])
+    while True:
+        lower, upper = f"M{number}", f"M{number + 1}"
+        cuts = ((kind[a] == "node") & (kind[b] == "node") & inside[a]
+                & (((layer[a] == lower) & (layer[b] == upper)) | ((layer[a] == upper) & (layer[b] == lower))))
+        if not cuts.any():
+            break
+        low_end = np.where(layer[a[cuts]] == lower, a[cuts], b[cuts])
+        high_end = np.where(layer[a[cuts]] == upper, a[cuts], b[cuts])
+        weights = current[cuts]
+        low_drop = np.average(drop[low_end], weights=weights)
+        high_drop = np.average(drop[high_end], weights=weights)
+        split.append((label, below - low_drop))
+        split.append((f"V{number} ({int(cuts.sum())} cuts, {weights.sum() * 1e3:.1f} mA)", low_drop - high_drop))
+        below = high_drop
+        label = f"M{number + 1}"
+        number += 1
+    split.append((f"{label} to the bumps", below))
+    say(f"  drop at the sink, {drop[sink]:.2f} mV, by layer (current-weighted over the partition):")
+    for name, value in reversed(split):
+        say(f"    {name:34} {value:6.2f} mV {value / drop[sink] * 100:5.1f}%")
+    feeding = (kind[a] == "node") & inside[a] & (layer[a] == pin_layer) & (layer[b] == f"M{int(pin_layer[1:]) + 1}")
+    cut_rows = np.unique(y[a[feeding]])
+    if len(cut_rows):
+        say(f"  the cuts onto the {pin_layer} pins lie on {len(cut_rows)} rows, the nearest "
+            f"{np.abs(cut_rows - rows[0]).min():.3f} um from the sink's row")
+
+
+# SIGN-OFF RUN
+# What the top's sign-off run reported of its drop check: the worst drop of each net in
+# percent, the number of feed points of each net, its total power and its inputs' hashes
+def signoff_figures(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"missing file {path}")
+    try:
+        report = json.loads(path.read_text())
+        check = report["checks"]["ir"]
+        power_mw = float(report["figures"]["power_mw"])
+        inputs = report["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: no ir check, power figure or inputs ({error})")
+    drops = {}
+    for item in check.get("items", []):
+        name = re.match(r"drop/(\S+)$", item.get("name", ""))
+        if name:
+            value = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+            if not value:
+                raise InputError(f"{path}: cannot read the ir item '{item.get('name')}: {item.get('text')}'")
+            drops[name.group(1)] = float(value.group(1))
+    points = {}
+    for note in check.get("notes", []):
+        points.update({net: int(count) for net, count in re.findall(r"(\w+) at the (\d+) points", note)})
+    for net in NETS:
+        if net not in drops:
+            raise InputError(f"{path}: the ir check gives no drop for {net}")
+        if net not in points:
+            raise InputError(f"{path}: the ir check does not say how many points feed {net}")
+    return {"drops": drops, "points": points, "power_mw": power_mw, "inputs": inputs}
+
+
+def check_abstract(figures, lef_path, report_path):
+    digests = [digest for name, digest in figures["inputs"].items() if name.endswith(f"/{PARTITION_MASTER}.lef")]
+    if not digests:
+        raise InputError(f"{report_path}: the sign-off run read no {PARTITION_MASTER}.lef")
+    if hashlib.sha256(Path(lef_path).read_bytes()).hexdigest() not in digests:
+        raise InputError(f"{lef_path} is not the partition abstract that the run of {report_path} read")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat static IR drop of the cluster through its partitions")
     common_arguments(parser)
     parser.add_argument("--feed-points", required=True, help="[power.sources] file of bumps.tcl")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--reconcile", action="store_true",
+                        help="the top alone, each partition one instance, against the top's sign-off run")
+    parser.add_argument("--partition-lef", help="the partition abstract that the top's sign-off run read")
+    parser.add_argument("--signoff-report", help="report.json of the top's sign-off run; default: the run of --top-power")
+    parser.add_argument("--tolerance-pct", type=float, default=10.0,
+                        help="largest difference from the sign-off's drop, in percent of that drop")
+    parser.add_argument("--layers", action="store_true",
+                        help="with --reconcile, solve the grid again in ngspice and give the drop by layer")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    report = Report(out / "flat_ir.rpt")
+    report = Report(out / ("reconcile.rpt" if args.reconcile else "flat_ir.rpt"))
     say = report.say
 
     try:
-        if not args.top_power and not args.top_stand_in:
-            raise InputError("no top power: give --top-power, or --top-stand-in while the top has none")
         kit = platform()
         supply = supply_voltage(kit["liberty"])
-        design = load_design(args, kit)
-        flat_def = out / "flat.def"
-        write_flat_def(design, flat_def)
+        extra_lefs = []
+        if args.layers and not args.reconcile:
+            raise InputError("the drop by layer is given for the top alone only (--reconcile)")
+        if args.reconcile:
+            if not args.top_power or not args.partition_lef:
+                raise InputError("the top alone needs --top-power and --partition-lef")
+            if args.scale != 1.0:
+                raise InputError(f"the sign-off's drop is taken at the workload's own power, not {args.scale} times it")
+            report_path = Path(args.signoff_report or Path(args.top_power).resolve().parent.parent / "report.json")
+            figures = signoff_figures(report_path)
+            check_abstract(figures, args.partition_lef, report_path)
+            design = load_top(args, kit)
+            layout = Path(args.top_def)
+            extra_lefs = [args.partition_lef]
+        else:
+            if not args.top_power and not args.top_stand_in:
+                raise InputError("no top power: give --top-power, or --top-stand-in while the top has none")
+            design = load_design(args, kit)
+            layout = out / "flat.def"
+            write_flat_def(design, layout)
         powers = design["powers"]
         with open(out / "power.txt", "w") as table:
             for name, power in powers.items():
                 table.write(f"{{{name}}} {power:.6e}\n")
         instances = design["instances"]
-        partition_total = sum(powers[name] for name, *_, index in instances if index is not None)
-        top_total = sum(powers[name] for name, *_, index in instances if index is None)
-        sram_total = sum(powers[name] for name, master, *_ in instances if master in design["macro_mw"])
+        if args.reconcile:
+            partition_total = sum(powers[name] for name, master, *_ in instances if master == PARTITION_MASTER)
+            top_total = sum(powers.values()) - partition_total
+            sram_total = None
+        else:
+            partition_total = sum(powers[name] for name, *_, index in instances if index is not None)
+            top_total = sum(powers[name] for name, *_, index in instances if index is None)
+            sram_total = sum(powers[name] for name, master, *_ in instances if master in design["macro_mw"])
+        if args.reconcile:
+            total_mw = (partition_total + top_total) * 1e3
+            if abs(total_mw - figures["power_mw"]) > 1e-3 * figures["power_mw"]:
+                raise InputError(f"the load is {total_mw:.2f} mW where the sign-off run drew {figures['power_mw']:.2f} mW")
 
         # SOURCES
+        # Each feed point is a square of the M9 strap's width, as the sign-off takes it.
         with open_text(args.feed_points) as feed:
             try:
                 sources = tomllib.loads(feed.read())["power"]["sources"]
@@ -572,49 +851,65 @@ def main():
             points = sources.get(net, [])
             if not points:
                 raise InputError(f"{args.feed_points}: no feed points for {net}")
-            volts = supply if net == "VDD" else 0.0
-            with open(out / f"{net}.vsrc", "w") as vsrc:
-                for layer, x, y in points:
-                    vsrc.write(f"{x:.3f}, {y:.3f}, {kit['feed_step']}, {volts}\n")
-                    feed_lines.append(f"{net} {layer} {x:.3f} {y:.3f}")
+            if args.reconcile and len(points) != figures["points"][net]:
+                raise InputError(f"{args.feed_points}: {len(points)} feed points for {net}, "
+                                 f"where the sign-off run had {figures['points'][net]}")
+            for layer, x, y in points:
+                feed_lines.append(f"{net} {layer} {x:.3f} {y:.3f}")
         (out / "feed_points.txt").write_text("\n".join(feed_lines) + "\n")
 
-        # The platform gives M8 and M9 no resistance. Its values for the layers below read the
-        # partition's drop above sign-off's, where those of the extraction rules read it below.
-        resistances = {layer: rule_resistance(kit["rules"], layer) for layer in ("M8", "M9")}
-        (out / "layers.txt").write_text("".join(f"layer {layer} {value}\n" for layer, value in resistances.items()))
+        sheets, cuts = layer_resistances(kit)
+        (out / "layers.txt").write_text("".join(f"layer {name} {value}\n" for name, value in sheets.items())
+                                        + "".join(f"via {name} {value}\n" for name, value in cuts.items()))
 
         # RUN
-        pnr = os.environ.get("PNR")
-        if not pnr:
-            raise InputError("PNR is not set: run through make flat-ir")
+        tool = os.environ.get("IR_TOOL")
+        if not tool:
+            raise InputError("IR_TOOL is not set: run through make flat-ir")
         for net in NETS:
             (out / f"{net}.voltage.csv").unlink(missing_ok=True)
-        environment = dict(os.environ, FLAT_DEF=str(flat_def), POWER_FILE=str(out / "power.txt"),
-                           LAYER_FILE=str(out / "layers.txt"), FEED_FILE=str(out / "feed_points.txt"),
-                           OUT_DIR=str(out), SUPPLY=str(supply), THREADS=str(args.threads))
-        log = out / "flat_ir.log"
+        spice_dir = out / "spice"
+        if args.layers:
+            spice_dir.mkdir(exist_ok=True)
+        environment = dict(os.environ, FLAT_DEF=str(layout), EXTRA_LEFS=" ".join(extra_lefs),
+                           SPICE_DIR=str(spice_dir) if args.layers else "",
+                           POWER_FILE=str(out / "power.txt"), LAYER_FILE=str(out / "layers.txt"),
+                           FEED_FILE=str(out / "feed_points.txt"), SOURCE_SIZE=str(kit["strap_width"]),
+                           OUT_DIR=str(out), SUPPLY=str(supply),
+                           THREADS=str(args.threads))
+        log = out / ("reconcile.log" if args.reconcile else "flat_ir.log")
         with open(log, "w") as log_file:
-            result = subprocess.run(shlex.split(pnr) + [str(ROOT / "scripts" / "flat_ir.tcl")],
+            result = subprocess.run(shlex.split(tool) + [str(ROOT / "scripts" / "flat_ir.tcl")],
                                     env=environment, stdout=log_file, stderr=subprocess.STDOUT)
         if result.returncode != 0:
             tail = log.read_text().splitlines()[-6:]
             raise InputError(f"analysis failed with exit {result.returncode}, see {log}:\n  " + "\n  ".join(tail))
 
         # REPORT
-        say("Flat static IR drop of the cluster")
+        say("Static IR drop of the top alone, loaded as its sign-off loads it" if args.reconcile
+            else "Flat static IR drop of the cluster")
         for line in input_lines(args, design):
             say(line)
-        say(f"  feed points       {args.feed_points}, {len(feed_lines)} points, each {kit['feed_step']} um square")
+        say(f"  feed points       {args.feed_points}, {len(feed_lines)} points, each {kit['strap_width']} um square")
         say(f"  supply            {supply:.3f} V at corner {kit['corner']}")
-        say("  resistance        the platform's up to M7 and for the vias, "
-            + " and ".join(f"{layer} {value * 1e3:.2f} ohm/um" for layer, value in resistances.items()) + " from the extraction rules")
-        say(f"  total load        {(partition_total + top_total) * 1e3:.1f} mW: partitions {partition_total * 1e3:.1f}"
-            f" (SRAMs {sram_total * 1e3:.1f}), top {top_total * 1e3:.1f}")
+        say("  resistance        ohm per square " + " ".join(f"{name} {value:g}" for name, value in sheets.items()))
+        say("                    ohm per cut " + " ".join(f"{name} {value:g}" for name, value in cuts.items()))
+        say(f"  solver            {tool}")
+        load_line = f"  total load        {(partition_total + top_total) * 1e3:.1f} mW: partitions {partition_total * 1e3:.1f}"
+        if sram_total is not None:
+            load_line += f" (SRAMs {sram_total * 1e3:.1f})"
+        say(load_line + f", top {top_total * 1e3:.1f}")
         say()
+        if args.reconcile:
+            return reconcile_report(args, design, figures, report_path, supply, out, report)
+
         say(f"{'net':5} {'worst mV':>9} {'worst %':>8} {'limit %':>8}  where (top coordinates, um)")
         misses = 0
         regions = []
+        summary = {"supply_v": supply, "scale": args.scale, "die_um": design["die"], "partitions": design["boxes"],
+                   "feed_points": str(args.feed_points), "macro_mw": design["macro_mw"], "worst": {},
+                   "inputs": {key: str(value) for key, value in vars(args).items()
+                              if key in ("top_def", "partition_def", "top_power", "partition_power") and value}}
         pixel = 1.0
         die = design["die"]
         shape = (int(np.ceil(die[3] / pixel)), int(np.ceil(die[2] / pixel)))
@@ -627,6 +922,7 @@ def main():
             percent = drops[worst] / supply * 100
             over = percent > args.limit_pct
             misses += over
+            summary["worst"][net] = {"mv": drop_mv, "pct": percent, "x_um": x, "y_um": y, "pin": name}
             say(f"{net:5} {drop_mv:9.2f} {percent:8.3f} {args.limit_pct:8.2f}  ({x:.1f}, {y:.1f}), "
                 f"{where(x, y, design['boxes'])}, pin of {name}{'  OVER' if over else ''}")
             inside = np.array(["/" in point[0] for point in points])
@@ -641,6 +937,7 @@ def main():
             grid = np.where(np.isinf(largest), np.nan, largest).reshape(shape)
             marks = [(x, y) for _, x, y in sources[net]]
             map_picture(out / f"{net}_ir.png", grid, 0.0, drop_mv, "mV", list(design["boxes"].values()), marks, pixel, 2)
+        (out / "flat_ir.json").write_text(json.dumps(summary, indent=1) + "\n")
         say()
         say("Worst drop by region:")
         for line in regions:
@@ -654,8 +951,53 @@ def main():
         return report.close(0)
     except InputError as error:
         say(f"ERROR {error}")
-        say("FAIL flat IR drop not measured")
+        say("FAIL static IR drop of the top alone not compared" if args.reconcile else "FAIL flat IR drop not measured")
         return report.close(2)
+
+
+# Each net's worst drop against the sign-off's, and the drop at each partition's single sink
+def reconcile_report(args, design, figures, report_path, supply, out, report):
+    say = report.say
+    say(f"{'net':5} {'worst mV':>9} {'worst %':>8} {'sign-off %':>11} {'difference':>11}  where (top coordinates, um)")
+    misses = 0
+    sinks = []
+    worst_pins = {}
+    for net in NETS:
+        points = read_voltages(out / f"{net}.voltage.csv")
+        drops = np.array([supply - volts if net == "VDD" else volts for *_, volts in points])
+        worst = int(np.argmax(drops))
+        name, x, y, _ = points[worst]
+        percent = drops[worst] / supply * 100
+        reference = figures["drops"][net]
+        difference = (percent - reference) / reference * 100
+        over = abs(difference) > args.tolerance_pct
+        misses += over
+        say(f"{net:5} {drops[worst] * 1e3:9.2f} {percent:8.3f} {reference:11.4f} {difference:+10.2f}%  ({x:.1f}, {y:.1f}), "
+            f"{where(x, y, design['boxes'])}, pin of {name}{'  APART' if over else ''}")
+        worst_pins[net] = (name, drops[worst])
+        for number, (pin, px, py, _) in enumerate(points):
+            if pin in design["boxes"]:
+                sinks.append(f"  {net} {pin:13} ({px:.3f}, {py:.3f}) {drops[number] * 1e3:6.2f} mV")
+    say()
+    say("Partition sinks (each partition's whole current is drawn at one node, tied to the middle of each of its pin straps):")
+    for line in sinks:
+        say(line)
+    say()
+    if args.layers:
+        for net in NETS:
+            name, worst_drop = worst_pins[net]
+            if name not in design["boxes"]:
+                say(f"{net}: the worst pin {name} is no partition's sink; no split by layer")
+                continue
+            grid = solve_grid(out / "spice" / f"{net}.sp", net, out / "spice")
+            layer_report(grid, net, supply, design["units"], design, name, worst_drop, say)
+            say()
+    say(f"Sign-off run: {report_path}")
+    if misses:
+        say(f"FAIL the top alone differs from the sign-off's drop by more than {args.tolerance_pct:g}% on {misses} of {len(NETS)} rails")
+        return report.close(1)
+    say(f"PASS the top alone is within {args.tolerance_pct:g}% of the sign-off's drop on both rails")
+    return report.close(0)
 
 
 if __name__ == "__main__":

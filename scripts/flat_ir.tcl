@@ -20,9 +20,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-foreach lib [dict get $liberty_files $setup_corner] {
-  read_liberty $lib
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
 }
+# No Liberty: with a timing corner loaded, the solver reads layer resistances from it, not
+# from the technology.
 read_def $flat_def
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -30,17 +34,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # LAYER RESISTANCES
-# The platform's values first, then the layer file's, a line each: kind (layer or via), name
-# and resistance in kohm per um or per cut
-source $wire_rc_tcl
+# A line each: kind (layer or via), name, and ohm per square or per cut. The solver takes them
+# from the technology, not from set_layer_rc.
+set tech [ord::get_db_tech]
 set channel [open $layer_file]
 while {[gets $channel line] >= 0} {
   lassign $line kind name resistance
-  if {$kind eq "layer"} {
-    set_layer_rc -layer $name -resistance $resistance
-  } elseif {$kind eq "via"} {
-    set_layer_rc -via $name -resistance $resistance
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL" || $kind ni {layer via}} {
+    puts "ERROR flat_ir.tcl: cannot set the resistance of '$line'"
+    exit 2
   }
+  $layer setResistance $resistance
 }
 close $channel
 
@@ -62,19 +67,42 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "Instance powers set: $count of [llength [$block getInsts]]"
 
+# SUPPLY PINS
+# Block pins of the supply nets become plain wires, so that the feed points alone feed them.
+foreach net {VDD VSS} {
+  set supply_net [$block findNet $net]
+  set pin_wire [odb::dbSWire_create $supply_net ROUTED]
+  foreach port [$supply_net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbSBox_create $pin_wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
 # FEED POINTS
-# A source off its strap is taken without a warning, so each point must lie on a wire of its net.
+# Each point becomes a box on the strap under it, as wide as the strap and the given size
+# long, in one new block pin of its net, and the solver feeds the net at those pins. A -vsrc
+# file would serve the solver alike, but write_pg_spice leaves it out and writes sources of
+# its own. A pin off its strap is taken without a warning, so each point must lie on a wire
+# of its net.
 set feed_file [setting FEED_FILE]
 set dbu [$block getDbUnitsPerMicron]
+set half [expr {round([setting SOURCE_SIZE] * $dbu / 2.0)}]
 set boxes {}
+set feed_pins {}
 foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
+  set supply_net [$block findNet $net]
+  foreach swire [$supply_net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
         dict lappend boxes "$net [[$box getTechLayer] getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
+  dict set feed_pins $net [odb::dbBPin_create [odb::dbBTerm_create $supply_net ${net}_feed]]
 }
 set channel [open $feed_file]
 set points 0
@@ -89,6 +117,11 @@ while {[gets $channel line] >= 0} {
       lassign $box x1 y1 x2 y2
       if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
         set found 1
+        if {$x2 - $x1 <= $y2 - $y1} {
+          set source [list $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
+        } else {
+          set source [list [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+        }
         break
       }
     }
@@ -98,25 +131,28 @@ while {[gets $channel line] >= 0} {
     if {[incr missed] <= 5} {
       puts "feed point $line is on no $layer wire of $net"
     }
+    continue
   }
+  odb::dbBox_create [dict get $feed_pins $net] [$tech findLayer $layer] {*}$source
 }
 close $channel
 if {$missed} {
   puts "ERROR flat_ir.tcl: $missed of $points feed points are on no wire of their net"
   exit 4
 }
+dict for {net pin} $feed_pins {
+  $pin setPlacementStatus FIRM
+}
 
 # ANALYSIS
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  set sources [file join $out_dir $net.vsrc]
-  if {![file exists $sources]} {
-    puts "ERROR flat_ir.tcl: no source file $sources"
-    exit 2
-  }
   check_power_grid -net $net -dont_require_terminals -error_file [file join $out_dir $net.grid_errors.rpt]
-  analyze_power_grid -net $net -vsrc $sources \
+  analyze_power_grid -net $net \
     -voltage_file [file join $out_dir $net.voltage.csv] \
     -error_file [file join $out_dir $net.errors.rpt]
+  if {[info exists ::env(SPICE_DIR)] && $::env(SPICE_DIR) ne ""} {
+    write_pg_spice -net $net [file join $::env(SPICE_DIR) $net.sp]
+  }
 }

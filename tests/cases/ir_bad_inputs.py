@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import re
 import subprocess
 import sys
@@ -99,7 +100,66 @@ def other_outline(inputs, folder):
     return {"partition_def": path, "partition_power": power}, 2, r"ERROR .*partitions of this outline overlap"
 
 
-CASES = [half_bumps, no_vss_sources, off_strap, hot_instance, unknown_instance, missing_power, open_grid, other_outline]
+# THE TOP ALONE
+# Cases of the comparison with the top's sign-off run, which set reconcile in their changes.
+def signoff_report(inputs):
+    return Path(inputs["top_power"]).resolve().parent.parent / "report.json"
+
+
+def rewrite_items(inputs, folder, edit):
+    report = json.loads(signoff_report(inputs).read_text())
+    report["checks"]["ir"]["items"] = edit(report["checks"]["ir"]["items"])
+    path = folder / "report.json"
+    path.write_text(json.dumps(report, indent=1))
+    return path
+
+
+# The sign-off's drop read half as high again, which the same model cannot reproduce
+def reconcile_apart(inputs, folder):
+    def raise_drops(items):
+        for item in items:
+            value = re.match(r"\s*([0-9.]+) %", item["text"])
+            item["text"] = f"{float(value.group(1)) * 1.5:.4f} %" + item["text"][value.end():]
+        return items
+    path = rewrite_items(inputs, folder, raise_drops)
+    return {"reconcile": True, "signoff_report": path}, 1, r"FAIL the top alone differs from the sign-off's drop by more than"
+
+
+def reconcile_no_drop(inputs, folder):
+    path = rewrite_items(inputs, folder, lambda items: [item for item in items if item["name"] != "drop/VSS"])
+    return {"reconcile": True, "signoff_report": path}, 2, r"ERROR .*gives no drop for VSS"
+
+
+def reconcile_other_abstract(inputs, folder):
+    path = folder / "prs_partition.lef"
+    path.write_text(Path(inputs["partition_lef"]).read_text().replace("SIZE ", "SIZE  ", 1))
+    return {"reconcile": True, "partition_lef": path}, 2, r"ERROR .*is not the partition abstract that the run of .* read"
+
+
+# One action SRAM of the partition draws ten times its power
+def reconcile_partition_power(inputs, folder):
+    rows = list(csv.reader(open(inputs["partition_power"]), delimiter="\t"))
+    power, cell = rows[0].index("total_w"), rows[0].index("cell")
+    sram = next(row for row in rows[1:] if row[cell].startswith("fakeram"))
+    sram[power] = str(float(sram[power]) * 10)
+    path = folder / "instances.tsv"
+    with open(path, "w") as table:
+        csv.writer(table, delimiter="\t", lineterminator="\n").writerows(rows)
+    return {"reconcile": True, "partition_power": path}, 2, r"ERROR the load is .* mW where the sign-off run drew"
+
+
+def reconcile_scaled(inputs, folder):
+    return {"reconcile": True, "scale": "1.25"}, 2, r"ERROR the sign-off's drop is taken at the workload's own power"
+
+
+def reconcile_half_bumps(inputs, folder):
+    changes, _, _ = half_bumps(inputs, folder)
+    return {"reconcile": True, **changes}, 2, r"ERROR .*feed points for VDD, where the sign-off run had"
+
+
+CASES = [half_bumps, no_vss_sources, off_strap, hot_instance, unknown_instance, missing_power, open_grid, other_outline,
+         reconcile_apart, reconcile_no_drop, reconcile_other_abstract, reconcile_partition_power, reconcile_scaled,
+         reconcile_half_bumps]
 
 
 def main():
@@ -110,11 +170,12 @@ def main():
     parser.add_argument("--top-power")
     parser.add_argument("--top-stand-in", action="store_true", help="the default without --top-power")
     parser.add_argument("--feed-points", required=True)
+    parser.add_argument("--partition-lef", required=True, help="the partition abstract that the top's sign-off run read")
     parser.add_argument("--out", default="build/ir/cases")
     parser.add_argument("cases", nargs="*", help="names of cases to run, default all")
     args = parser.parse_args()
     inputs = {"top_def": args.top_def, "partition_def": args.partition_def, "partition_power": args.partition_power,
-              "top_power": args.top_power, "feed_points": args.feed_points}
+              "top_power": args.top_power, "feed_points": args.feed_points, "partition_lef": args.partition_lef}
 
     passed = failed = 0
     for case in CASES:
@@ -122,11 +183,21 @@ def main():
             continue
         folder = Path(args.out) / f"ir_{case.__name__}"
         folder.mkdir(parents=True, exist_ok=True)
+        if case.__name__.startswith("reconcile") and not args.top_power:
+            failed += 1
+            print(f"FAIL ir_{case.__name__}: the top alone needs the top's power table (--top-power)")
+            continue
         changes, expected_code, expected_line = case(inputs, folder)
         given = {**inputs, **changes}
         command = [sys.executable, str(SCRIPT), "--out", str(folder / "run")]
-        for key in ("top_def", "partition_def", "partition_power", "feed_points", "top_power"):
-            if given[key]:
+        if given.get("reconcile"):
+            command += ["--reconcile", "--scale", given.get("scale", "1.0"), "--feed-points", str(given["feed_points"])]
+            keys = ("top_def", "top_power", "partition_power", "partition_lef", "signoff_report")
+        else:
+            command += ["--partition-def", str(given["partition_def"]), "--feed-points", str(given["feed_points"])]
+            keys = ("top_def", "partition_power", "top_power")
+        for key in keys:
+            if given.get(key):
                 command += [f"--{key.replace('_', '-')}", str(given[key])]
         if not given["top_power"]:
             command.append("--top-stand-in")
