@@ -204,3 +204,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 20,209 die, 5,188 cells, 47.2% used
      - ``partition-route-2.rst``
+   * - top-ir-1
+     - ``7bd7586``
+     - prs_cluster, and both levels flat
+     - static drop by layer; flat model reconciled with the sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-ir-1.rst``; the top's 2.55% and 2.57% are each partition's current drawn on its middle row; flat 2.17% and 2.28% at 1.25 times the power
