@@ -14,16 +14,20 @@ apply_constraints
 read_spef [file join $build_dir 6_final.spef]
 
 # Arrivals count from the clock port, past the driving cell that the constraints give it.
-set port_arrival [get_property [get_ports core_clk] arrival_max_rise]
+# Each is the middle of the early and the late arrival, as flat timing counts the mean.
+proc arrival {object} {
+  expr {([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2.0}
+}
+set port_arrival [arrival [get_ports core_clk]]
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   if {![llength [get_property $pin clocks]]} continue
   if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+  if {![string is double -strict [get_property $pin arrival_min_rise]]
+      || ![string is double -strict [get_property $pin arrival_max_rise]]} {
     error "no clock arrival at [get_full_name $pin]"
   }
-  lappend arrivals [expr {$arrival - $port_arrival}]
+  lappend arrivals [expr {[arrival $pin] - $port_arrival}]
 }
 if {![llength $arrivals]} {
   error "no clocked register pins"

@@ -209,13 +209,19 @@ report_clock_latency -include_internal_latency -digits 1
 # The tree clocks the top's own registers about 20 ps after the mean that it aims the
 # partitions at. Each partition's pin gets delay buffers until its registers' mean arrival,
 # from the partition's report, lies within the tolerance of the top's own mean.
+# Flat timing counts the middle of the early and the late arrival. With both corners loaded
+# the early one is the fast corner's, so the slow corner's late arrival is taken back to
+# the middle through the constraints' late derate, which covers the whole clock path.
+proc mid_arrival {pin} {
+  expr {[get_property $pin arrival_max_rise] / $::late_derate}
+}
 proc top_register_mean {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
     set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {[[$inst getMaster] isBlock] || [get_name [get_property $pin clocks]] ne "core_clk"} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [mid_arrival $pin]}]
     incr count
   }
   expr {$sum / $count}
@@ -223,7 +229,7 @@ proc top_register_mean {} {
 set partition_mean [partition_latency $setup_corner]
 set top_mean [top_register_mean]
 proc mean_offset {name} {
-  expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $::partition_mean - $::top_mean}
+  expr {[mid_arrival [get_pins $name/core_clk]] + $::partition_mean - $::top_mean}
 }
 
 # A buffer stays only where it brings the partition closer to the top's mean.

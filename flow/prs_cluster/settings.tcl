@@ -194,9 +194,10 @@ set hold_corner FF
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL ;# about 15 ps at SS before a partition pin
 set partition_mean_tolerance 5.0
 set partition_delay_limit 4
+set late_derate 1.05
 
 # Bus repeaters with more wire than this ahead of them (um)
 set long_wire 60
