@@ -47,7 +47,10 @@ step fourstate scripts/run_fourstate.sh
 step flat_timing make flat-timing
 step flat_skew make flat-skew
 step flat_ir make flat-ir
+step flat_ir_reconcile make flat-ir-reconcile
 step hot_spots make hot-spots
+step ir_maps make ir-maps
+step virus make virus
 
 if ((failed)); then
   echo "failed: ${failures[*]}"
