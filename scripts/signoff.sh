@@ -43,6 +43,8 @@ step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final
 step partition_scan_shift make scan-shift LEVEL=prs_partition CHECK_STAGE=6_final
 step cluster_scan_shift make scan-shift LEVEL=prs_cluster CHECK_STAGE=6_final
 step bist_netlist scripts/run_bist_fault.sh --netlist build/prs_partition/6_final.v
+step bist_cluster_netlist scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
+  --partition-netlist build/prs_partition/6_final.v
 step fourstate scripts/run_fourstate.sh
 step flat_timing make flat-timing
 step flat_skew make flat-skew
