@@ -112,8 +112,15 @@ if {$eco_needed && [llength [info commands routed_repair]]} {
     }
   }
   puts "ECO: $opened held nets over the slew or load limit opened to repair"
+
+  # The sign-off's extraction read slews up to 3 ps over the limit where this one read them
+  # under it, and the repair mends slew only where it sees a violation, so it works to nine
+  # tenths of the limit. Its rounds also go on for any gain, since the last misses at the
+  # sign-off were 3 ps or less.
+  set_max_transition 288 [current_design]
   set_cut_resistances
-  routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin
+  routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin 1
+  set_max_transition 320 [current_design]
   set eco_drc_file [report_file 6_finish_eco_drc.rpt]
   drt::check_drc -output_file $eco_drc_file
   puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added by repair on extracted wires"
