@@ -215,3 +215,47 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      -
      -
      - ``top-ir-1.rst``; the top's 2.55% and 2.57% are each partition's current drawn on its middle row; flat 2.17% and 2.28% at 1.25 times the power
+   * - top-route-3, run 1
+     - ``e8c51c1``
+     - prs_cluster
+     - sign-off, whole
+     - -12.6
+     - -20.5
+     - not read
+     - 1 track (global route)
+     - 0
+     - 166,330 die
+     - ``top-route-3.rst``
+   * - top-route-3, run 2
+     - ``b06e409``
+     - prs_cluster
+     - sign-off, whole
+     - -2.6
+     - -7.5
+     - +6.2
+     - 5 tracks (global route)
+     - 0
+     - 166,330 die, 1 slew pin over
+     - ``top-route-3.rst``
+   * - top-route-3, run 3
+     - ``66a7512``
+     - prs_cluster
+     - sign-off, whole
+     - -1.9
+     - -1.9
+     - +9.0
+     - 5 tracks (global route)
+     - 0
+     - 166,330 die, 9,222 top cells, 1 slew pin over
+     - ``top-route-3.rst``; pictures ``prs_cluster-final.png``, ``prs_cluster-units.png``
+   * - hot-spots-2
+     - ``66a7512``
+     - both, flat
+     - hot-spot check
+     -
+     -
+     -
+     -
+     -
+     - worst bin 2.65 of the mean, 14 bins over
+     - ``hot-spots-2.rst``

@@ -4,19 +4,19 @@ prs_cluster,bench_cycles,3891
 prs_cluster,bench_port_mpps,200
 prs_cluster,bench_workload_end_ns,3891.8
 prs_cluster,bench_workload_start_ns,668.8
-prs_cluster,cell_area_um2,9085.35
-prs_cluster,core_area_um2,147826
-prs_cluster,die_area_um2,148056
-prs_cluster,excepted_endpoints,794
+prs_cluster,cell_area_um2,9222.13
+prs_cluster,core_area_um2,166087
+prs_cluster,die_area_um2,166330
+prs_cluster,excepted_endpoints,804
 prs_cluster,exceptions,12
-prs_cluster,hold_slack_ns,0.005193
+prs_cluster,hold_slack_ns,0.008953
 prs_cluster,max_delays_ns,1.952
 prs_cluster,period_ns,1
-prs_cluster,power_mw,239.808
-prs_cluster,setup_slack_ns,-0.04401
-prs_cluster,synth_cells,15468
-prs_cluster,timed_endpoints,41634
-prs_cluster,wire_length_um,1.78696e+06
+prs_cluster,power_mw,249.016
+prs_cluster,setup_slack_ns,-0.0019
+prs_cluster,synth_cells,15455
+prs_cluster,timed_endpoints,41775
+prs_cluster,wire_length_um,1.85842e+06
 prs_partition,bench_cluster_mpps,1000
 prs_partition,bench_cycles,3891
 prs_partition,bench_port_mpps,200
