@@ -1,7 +1,7 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan.
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan.
 
 A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
@@ -109,29 +109,66 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The top alone drops 2.55% on VDD and 2.57% on VSS at the virus power (Top routing 2), over its 2.1% share. A denser M8 and M9 mesh would not help, because the bump script already lays 1.6 um straps on a 6.25 um pitch. On that layout the worst point of both rails is the centre of ``u_partition4``, 14 um from a VSS bump and 40 um from the nearest VDD bumps, so the loss lies below M8 or in the way the partition's current enters the analysis.
      - major
      - No metal is added before the top's drop has been broken down by layer and by the points where each partition's current enters. If a partition's whole current enters at one point, the figure measures that point load and not the grid, and the miss is listed as a fault of the analysis with what was seen, the flat analysis standing in once it agrees with the sign-off (DR-19). Otherwise the M6 and M7 straps over the partitions are set by trial at the grid stage.
-     - A run record of the top's drop by layer and by entry point on the current layout, then the top's sign-off drop on the new grid. Neither exists yet. The analysis by layer and entry point is under way.
-     - open
+     - ``runs/top-ir-1.rst``: each partition's whole current is drawn at one node and tied along the partition's middle row to its 0.12 um M5 pin straps, which carry 8.56 of the worst 16.04 mV, while M6 to M9 carry about 5.5 mV. The row is kept as a fault of the analysis in ``signoff/pending``, and the reconciled flat analysis stands in (DR-19). No metal was added. On Top routing 3 the top reads 2.18% and 2.21%.
+     - closed
    * - DR-17
      - The top's tree took each partition clock pin's insertion delay from the partition view, which gives the latest register. With 35 ps of skew inside a partition its mean register arrives some 17 ps earlier, and flat timing counts port budgets from the mean of all registers, mostly the partitions'. The top's registers therefore launch late, and ``hdrN_ready`` and ``cfg_out_data`` miss flat by 42.3 ps at SS (Top routing 2). Balancing the top to the latest register again repeats the miss.
      - major
      - The top balances each partition pin to the partition's mean register arrival. The partition reports its register arrivals at its finish, at SS and FF, and the tree builder reads copies of the partition views shortened to that mean. The flat skew script reports the top's mean against the flat mean and fails beyond 5 ps. It reads +32.0 ps on the layouts of Top routing 2.
-     - The flat skew script within 5 ps and flat timing at SS meeting the port budgets, both on the new layouts. Neither has been run on them yet.
+     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lies +16.1 ps from the flat mean at SS (+32.0 before), and the west partitions' ready outputs miss by up to 19.1 ps (42.3 before). The partition's own report puts its mean about 9 ps later than flat timing finds it.
      - open
    * - DR-18
      - One output gate and one skid gate clocked the whole vector, each at the root of a 300 ps subtree along the east strip, and ``vec_ready`` missed their enables by 44 ps at sign-off (Top routing 2). Registering ``vec_ready`` breaks the port instead. The merge learns of a transfer a cycle late, so it offers the taken vector again, or drops ``vec_valid`` for a cycle after each transfer (500 Mpps against 893), or selects all 776 output bits from the ready register across the strip within the same budget that already missed.
      - major
      - ``vec_ready`` still acts in the cycle in which it is seen, straight into the gate enables and the two valid flags. The output and skid registers get one gate for each of the eight 96-bit data slices, beside the slice's registers, so each gate's clock arrives with its own slice. The handshake and one vector a cycle stay as they were.
-     - Bench run ``test=ready_drop`` on the changed merge (``vec_ready`` dropped for one and for two cycles after each transfer, with no vector lost, repeated or reordered). CI runs it on the RTL through ``scripts/run_bench.sh`` and sees it fail on a merge that acts on ``vec_ready`` one edge late. It is not in the sign-off's bench check. ``test=throughput`` still reports the cluster figure. Setup at SS on ``vec_ready`` at placement and at sign-off, not yet run on the new top.
-     - open
+     - Bench run ``test=ready_drop`` on the changed merge (``vec_ready`` dropped for one and for two cycles after each transfer, with no vector lost, repeated or reordered). CI runs it on the RTL through ``scripts/run_bench.sh`` and sees it fail on a merge that acts on ``vec_ready`` one edge late. It is not in the sign-off's bench check. ``test=throughput`` still reports 1,000 Mpps. ``vec_ready``'s paths meet at the tree stage and at sign-off on Top routing 3 (runs 1 to 3), once the slice gates stand beside the port (DR-23).
+     - closed
    * - DR-19
      - The flat drop script already takes M1 to M7 from the platform's resistances and M8 and M9 from the extraction rules, so moving it to the kit's resistances changes nothing. Had it matched the top's sign-off model, the flat figure would be at least 1.25 x 2.57% = 3.21%. It reads 2.21% on VSS (Top routing 2) and was taken as meeting the 3% limit.
      - major
      - The flat figure does not count for the requirement until the flat analysis, loaded as the top's sign-off loads it, gives the top's sign-off figure on the same layout within 10%. Until then the 3% limit stays open in the pending list.
-     - A run record that compares the flat script with the top's sign-off on the layout of Top routing 2 with one load model, within 10%, then the flat figure at 1.25 times the virus power on each rail. Not yet run.
-     - open
+     - ``runs/top-ir-1.rst`` and ``make flat-ir-reconcile``: loaded as the sign-off loads the top, the flat analysis gives every pin voltage of the run within 1 uV. The difference was the solver's partition load, not the resistances. The flat figure at 1.25 times the virus power is 2.23% on VDD and 2.27% on VSS on Top routing 3 (``make flat-ir``).
+     - closed
    * - DR-20
      - The new partition core of 200.12 x 100.17 um places at about 44.8%, under the 45 to 51% that the floorplan check held the placed layout to. Its SRAM columns leave 16.17 um for the two gaps beside T0, which cannot both fall within the check's 6.5 to 7.5 um.
      - minor
      - The check now holds utilization to 43 to 47% placed and 46 to 50% final, and the gaps to 7.6 to 8.6 um. The plan's floorplan gives the new outline and gaps. The check fails on the placed layout of the old outline (48.2%, gaps of 6.79 and 6.68 um).
-     - The floorplan check on the new placed partition, not yet run.
+     - The floorplan check on the new partition passes at placement (44.8%, gaps 8.13 and 8.04 um) and on the routed layout (47.2%), Partition route 2.
+     - closed
+   * - DR-21
+     - A context-window region of 640 um2 holds one window's 512 scan flops (184 um2) and its byte multiplexers, so it is at least 29% full against an even 33% before, while the row mean falls to 0.91 of the old figure over the larger core. Worked through from the old 3.09, the region's bins still read about 3.0 times the mean, not the 1.5 times the plan gave.
+     - critical
+     - The regions are sized from power per cell area, not from power alone: about 1,260 um2 a window for 1.5 times the mean, with the density inside the region held down. Until then the plan's 1.5 times is an intent, and the figure that counts is the flat hot-spot check.
+     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.65 in the top's vertical channel (``runs/hot-spots-2.rst``).
      - open
+   * - DR-22
+     - On the new die the top alone still drops more than its 2.1% share: scaled from 2.55% and 2.57% on 63 bumps to 72 bumps it reads about 2.23% to 2.29%, and the sum with the partition's 0.16% exceeds 2.4%.
+     - major
+     - The drop of the top alone is first broken down by layer and entry point (DR-16). Where the figure measures the analysis and not the grid, the reconciled flat analysis is the requirement's figure.
+     - ``runs/top-ir-1.rst`` (53% of the top's worst drop lies in the partition's own M5 pin straps to the one row where the whole partition current is drawn); the top's sign-off drop on Top routing 3; the flat drop at 1.25 times the virus power (``make flat-ir``).
+     - open
+   * - DR-23
+     - With one gate a slice, ``vec_ready``'s slack still depends on where its pin and loads stand: with the pin at one end of the 370 um east strip, the farthest of the 16 gate enables is about 31 ps late.
+     - major
+     - The ``vec_ready`` pin stands at the middle of the east edge, and every clock gate enabled from a single input port stands beside that port, so only the gates' clock wires cross the strip.
+     - Setup at SS on ``vec_ready`` at the tree stage and at sign-off on Top routing 3, runs 1 to 3: met.
+     - closed
+   * - DR-24
+     - The port budgets were not derived again for the new outline. The ready's way back to the east column is now 6 + 200.66 + 12 = 218.66 um, about 154 ps, which with 400 ps inside the partition reaches 554 ps against 550. The plan's sum for ``vec_ready`` (100 + 200 + 150 ps) is 450 ps, not 350, and 507 ps at the farthest pin.
+     - minor
+     - The budgets stay as the specification sets them. The plan's sums are corrected, and the ready paths are closed by where the gates and the reset synchronizer stand.
+     - Flat timing at SS of ``hdrN_ready`` on Top routing 3 (``make flat-timing``).
+     - open
+   * - DR-25
+     - The stacked action SRAMs are 85.08 um tall, so the gap north of the action column is 100.17 - 8.1 - 85.08 = 6.99 um, which is under the 7.6 um floor that the floorplan check applies to T0 and which the plan names as the limit of the north crossing. The check does not measure that gap.
+     - minor
+     - The plan counts the north crossing on the 6.99 um gap (about 520 usable tracks for some 230 signals). The floorplan check is to measure the action column's gaps too.
+     - The floorplan check does not yet measure the action column. The routed partition closes with no marker and no overflow (Partition route 2).
+     - open
+   * - DR-26
+     - All scan ports lie on the north edge, so in the order along the edges the passing-stage chains that start or end in the south strip have long links of about 348 um, four in all rather than the one at the east turn.
+     - minor
+     - Every link that leaves a held bus wire gets a buffer beside its driving flop, and the link behind it is left to repair, so a long link costs a buffered wire and not a slew fault. The plan's text counts the links as they are.
+     - Slew at sign-off on Top routing 3 (no scan input or scan output over the limit) and the scan shift simulation through every chain of both levels on the final netlists (``make scan-shift``). The plan's text still counts one long link.
+     - open
+

@@ -248,7 +248,7 @@ The flat skew check also reports the top's mean arrival against the flat mean, a
 
 The SRAM clock pins hang on the register tree that drives their inputs, not on a separate macro tree, to keep the hold repair at the SRAM pins small.
 
-Each reset goes through a ``prs_reset_sync`` of its own in the north strip, which asserts at once and releases on the second edge. The synchronized core reset drives the top's logic and the six partitions' ``core_rst_n``, which they use as a synchronous reset. It also gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports, so no transfer happens from the moment ``core_rst_n`` falls, even with the clock stopped. What each reset does is stated in "Resets" of the interface specification.
+Each reset goes through a ``prs_reset_sync`` of its own, which asserts at once and releases on the second edge. Both stand in the middle of the vertical channel at mid-height. The core reset's second stage launches a one-cycle path to a gate at every handshake port and partition pin, and at the middle of the die the farthest gate lies 340 um away, against 520 um under the ``core_rst_n`` pin, where the ready ports missed by 43 ps. The synchronized core reset drives the top's logic and the six partitions' ``core_rst_n``, which they use as a synchronous reset. It also gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports, so no transfer happens from the moment ``core_rst_n`` falls, even with the clock stopped. What each reset does is stated in "Resets" of the interface specification.
 
 Floorplan
 ---------
@@ -395,7 +395,7 @@ The first outline had an east strip of 24 um and south and north strips of 14 an
      - 3,089 at 24 um (Top routing 2) of 11,105
    * - north strip
      - 22 x 413
-     - configuration unit, second passing stage, reset synchronizers, scan and reset trees, test, clock and configuration pins
+     - configuration unit, second passing stage, scan and reset trees, test, clock and configuration pins
      - 500 (estimate) of 9,093
    * - south strip
      - 22 x 413
@@ -403,7 +403,7 @@ The first outline had an east strip of 24 um and south and north strips of 14 an
      - 250 (estimate) of 9,093
    * - channels
      - 12 wide
-     - repeaters of the passing bus (horizontal channels), window drops to the east column (vertical channel)
+     - repeaters of the passing bus (horizontal channels), window drops to the east column and the two reset synchronizers (vertical channel)
      -
 
 The cell areas of the new strips are to be confirmed by the release run.
@@ -459,7 +459,7 @@ Pins of the top take every second track of their layer, and the last column coun
 Routing over the rows
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partitions use M1 to M5, and the top routes up to M7. A 12 um channel has only 437 tracks on M4 and M6 together (250 + 187), while each partition sends 391 vector wires from its south edge. The vectors therefore cannot run in the channels. They rise to M6 at their pins and run east over the partition rows to the east strip. The windows of the east column enter on M6 pins, cross the west partition and drop in the vertical channel to the east partition's west edge.
+The partitions use M1 to M5, and the top routes up to M7. A 12 um channel has only 437 tracks on M4 and M6 together (250 + 187), while each partition sends 391 vector wires from its south edge. The vectors therefore cannot run in the channels. They rise to M6 at their pins and run east over the partition rows to the east strip. The south row's vectors leave their pins into the south strip, where the router runs them on M2 and M3, so each one with more than 100 um to the vertical channel repeats halfway along the strip. The windows of the east column enter on M6 pins, cross the west partition and drop in the vertical channel to the east partition's west edge.
 
 A row is 100.71 um tall, which gives 1,573 M6 tracks (100.71 / 0.064).
 
@@ -599,7 +599,7 @@ Each partition is timed alone with the budgets below, which the partition's cons
    * - ``core_rst_n``
      - in
      - 500
-     - the synchronizer in the north strip fans out to all six partitions over up to 320 um
+     - the synchronizer in the middle of the die fans out to all six partitions over up to 340 um
    * - ``scan_*``, ``test_mode``
      - in, out
      - 2,000 in ``shift``
@@ -616,7 +616,7 @@ The vector output
 
 ``vec_ready`` acts in the cycle in which it is seen. It enters the merge without a register and reaches only the enables of the output and skid clock gates and the two valid flags, so a vector can leave every cycle and a stalled vector is neither lost nor repeated. A registered ``vec_ready`` would tell the merge of a transfer a cycle late, and the merge would either offer the taken vector again or drop ``vec_valid`` for a cycle after each transfer (500 Mpps against the 893 needed).
 
-A clock gate runs ahead of its registers by the depth of the tree behind it. With one output gate and one skid gate for the whole vector, each gate sat at the root of a subtree of about 300 ps along the east strip, and ``vec_ready`` missed the gate enables by 44 ps at sign-off (Top routing 2). The output and skid registers now have one gate for each data slice, the eight 96-bit slices that the merge's select copies already use (``SELECT_COPIES`` = 8), and each gate stands beside its slice's registers. Port and status of the output register load on the free clock with an enable, and those of the skid stage on the first slice's gate. Setup on ``vec_ready`` at SS is to be confirmed at placement and at sign-off by the release run.
+A clock gate runs ahead of its registers by the depth of the tree behind it. With one output gate and one skid gate for the whole vector, each gate sat at the root of a subtree of about 300 ps along the east strip, and ``vec_ready`` missed the gate enables by 44 ps at sign-off (Top routing 2). The output and skid registers now have one gate for each data slice, the eight 96-bit slices that the merge's select copies already use (``SELECT_COPIES`` = 8), and all sixteen gates stand beside the ``vec_ready`` pin. The tree builder pads the subtree under each gate to the common target, so a gate's clock comes about 285 ps ahead of its registers however few it drives, and only the enable path is short when the gate stands at the port. Port and status of the output register load on the free clock with an enable, and those of the skid stage on the first slice's gate. ``vec_ready`` meets at the tree stage and at sign-off (Top routing 3).
 
 Power and IR drop
 -----------------
