@@ -30,11 +30,16 @@ set flop_file [file join [file dirname $chain_file] flops.tsv]
 # TARGETS
 # The specification asks for about 2:1 at the partition and 1.2:1, wider east-west, at the
 # top. Both outlines are held to within a tenth of that ratio, 1.8 to 2.2 and 1.08 to 1.32.
-# The top has no utilization target of its own.
-set targets {
-  prs_partition {utilization {45.0 51.0} aspect {1.8 2.2}}
-  prs_cluster {utilization {} aspect {1.08 1.32}}
+# The partition is held to 48% once the tree and repairs are in, which is about 45% at
+# placement. The top has no utilization target of its own.
+if {[string match *6_final* $def_file]} {
+  set partition_utilization {46.0 50.0}
+} else {
+  set partition_utilization {43.0 47.0}
 }
+set targets [dict create \
+  prs_partition [dict create utilization $partition_utilization aspect {1.8 2.2}] \
+  prs_cluster [dict create utilization {} aspect {1.08 1.32}]]
 set slvt_max 35.0
 set channel_max 12.0
 set chain_length_max 400
