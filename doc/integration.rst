@@ -1,9 +1,39 @@
 Integration notes of the parser cluster
 =======================================
 
-The parser cluster (``prs_cluster``) is a hard block in ASAP7 that parses the headers of six 100GbE ports at 1.0 GHz. It holds six hardened parser partitions (``prs_partition``) in three rows of two, with the vector merge, the configuration unit, the passing pipe, port buffers and repeaters in the strips and channels around them. The die of the current layout is 425.412 x 348.03 um (run top-route-2), and the partition's is 191.70 x 98.01 um (run partition-route-1, run 6).
+The parser cluster (``prs_cluster``) is a hard block in ASAP7 that parses the headers of six 100GbE ports at 1.0 GHz. It holds six hardened parser partitions (``prs_partition``) in three rows of two, with the vector merge, the configuration unit, the passing pipe, port buffers and repeaters in the strips and channels around them.
 
-These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the layouts of run top-route-2 and run partition-route-1, run 6, and a new layout changes them.
+These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the layouts of run top-route-3, run 3 (flow of commit ``66a7512``) and run partition-route-2 (commit ``8861e90``), and a new layout changes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``prs_partition``
+     - ``prs_cluster``
+   * - run
+     - partition-route-2
+     - top-route-3, run 3
+   * - die
+     - 200.664 x 100.710 um, 20,209 um2
+     - 449.334 x 370.170 um, 166,330 um2, 1.21:1
+   * - space between partitions
+     -
+     - channels of 11.976 um (vertical) and 11.994 um (horizontal)
+   * - cells
+     - 32,010 instances (32,006 standard cells and four SRAMs), 24,883 logic cells from synthesis
+     - 61,177 standard cells of the top's own, 9,222 um2 of cell area
+   * - utilization
+     - 47.2% of the core, final
+     -
+   * - SLVT share of the standard cells
+     - 7.8%
+     - 10.4%
+   * - sign-off
+     - passes
+     - 26 checks pass, the rest are listed under "Not signed off"
+
+The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts.
 
 Hand-off files
 --------------
@@ -33,7 +63,7 @@ The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) fo
 Pins
 ----
 
-All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-2). The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
+All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-3, run 3), at the pin centres. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -46,57 +76,100 @@ All signal pins of the cluster lie on the die edge, on the layers and at the pit
    * - ``hdr0_*``, ``hdr2_*``, ``hdr4_*`` (514 pins each)
      - west
      - M4
-     - 0.192 (52 steps of 0.144)
-     - y 15.04 to 111.04, 125.00 to 221.00, 234.97 to 330.97
+     - 0.192 (11 steps of 0.144 in each port)
+     - y 23.05 to 121.02, 135.76 to 233.72, 248.46 to 346.43
    * - ``hdr1_*``, ``hdr3_*``, ``hdr5_*`` (514 pins each)
      - west
      - M6
-     - 0.192 and 0.128
-     - y 15.06 to 111.06, 125.01 to 221.01, 234.96 to 331.66
-   * - ``vec_data``, ``vec_status``, ``vec_port``, ``vec_valid``
+     - 0.192 and 0.128 (11 steps of 0.896 or 0.960 in each port)
+     - y 23.06 to 121.04, 135.76 to 233.74, 248.46 to 346.45
+   * - ``vec_data``, ``vec_status``, ``vec_port``, ``vec_valid`` (776 pins)
      - east
      - M4
-     - 0.384 (81 steps of 0.336)
-     - y 14.22 to 331.79
+     - 0.384 (86 steps of 0.432)
+     - y 22.24 to 347.96, in three groups that face the partition rows
    * - ``vec_ready``
      - east
      - M4
      -
-     - y 174.01
-   * - ``cfg_in_*``, ``cfg_out_*``
+     - y 185.10
+   * - ``cfg_in_*``, ``cfg_out_*`` (136 pins)
      - north
      - M5
      - 0.096
-     - x 205.16 to 220.19
+     - x 217.12 to 232.14
    * - ``core_clk``, ``core_rst_n``, ``bus_clk``, ``bus_rst_n``, ``scan_en``, ``test_mode``
      - north
      - M5
      - 0.096
-     - x 212.51 to 212.99, inside the configuration group
+     - x 224.36 to 224.84, inside the configuration group
    * - ``scan_in``, ``scan_out`` (164 each)
      - north
      - M5
      - 0.096 within a group
-     - x 7.88 to 387.76
-   * - ``pass_in``
+     - x 7.88 to 396.73
+   * - ``pass_in`` (544 pins)
      - south
      - M7
-     - 0.768 (some 0.832 and 1.088)
-     - x 0.40 to 425.04
-   * - ``pass_out``
+     - 0.832 for 413 of the 543 steps, the others 0.320 to 1.216
+     - x 0.40 to 448.91
+   * - ``pass_out`` (544 pins)
      - north
      - M7
      - as ``pass_in``, each bit right above its ``pass_in`` bit
-     - x 0.40 to 425.04
+     - x 0.40 to 448.91
 
-Each port's windows face the row of its partition, so port N should be fed from the west at the height of its span. The top routes signals on M2 to M7, and M8 and M9 carry the supply alone.
+Each port's windows face the row of its partition, so port N should be fed from the west at the height of its span. The rows of partitions span y 22.03 to 122.74, 134.74 to 235.45 and 247.44 to 348.15 um. The top routes signals on M2 to M7, and M8 and M9 carry the supply alone.
 
-The partition's pins, which matter only inside the cluster, are read off ``build/prs_partition/6_final.def`` (run partition-route-1, run 6): the windows on M4 at the west edge, the vector beats on M5 at the south edge, and configuration, scan, clock, reset and test pins on M5 at the north edge. Its supply pins are its M5 straps.
+``vec_ready`` enables the merge's output and skid clock gates, one pair for each of its eight data slices. The gates stand in the east strip, within 13 um of the edge that holds the pin, so only their clock wires cross the strip.
+
+The partition's pins matter only inside the cluster. They are read off ``build/prs_partition/6_final.def`` (run partition-route-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of ``prs_partition``
+     - edge
+     - layer
+     - pin pitch (um)
+     - span along the edge (um)
+   * - ``hdr_data``, ``hdr_valid``, ``hdr_ready`` (514 pins)
+     - west
+     - M4
+     - 0.192 (11 steps of 0.144)
+     - y 1.02 to 98.99
+   * - ``vec_data``, ``vec_beat``, ``vec_status``, ``vec_valid``, ``vec_ready`` (391 pins)
+     - south
+     - M5
+     - 0.240 and 0.288
+     - x 1.98 to 103.98
+   * - ``cfg_req_*`` (67 pins)
+     - north
+     - M5
+     - 0.480 and 0.528
+     - x 60.01 to 91.98
+   * - ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``
+     - north
+     - M5
+     - about 2.0
+     - x 94.00 to 100.00
+   * - ``cfg_rsp_*`` (66 pins)
+     - north
+     - M5
+     - 0.480 and 0.528
+     - x 102.01 to 133.98
+   * - ``scan_in``, ``scan_out`` (24 each)
+     - north
+     - M5
+     - 1.73 to 2.35, inputs and outputs alternating
+     - x 1.98 to 55.98 and 138.01 to 178.00
+
+The partition's supply pins are its M5 straps, 69 for VDD and 70 for VSS.
 
 Supply and bumps
 ----------------
 
-Bumps of 16 um stand on a 50 um grid centred on the die, alternating VDD and VSS in both directions. On the current die that is 9 columns by 7 rows, 63 bumps: the south-west bump sits at (12.706, 24.015) um and is VDD, and a bump is VDD where its row plus column is even (32 VDD, 31 VSS). Straps of 1.6 um run over the whole die in VDD and VSS pairs, a pair every 6.25 um, vertical on M9 and horizontal on M8, with a pair centred on each bump column and row, so that every bump lands on M9 straps of its own net. M7 and M6 straps take the current down to the partitions' M5 straps and the top's rails. The bump grid is computed by ``scripts/bumps.tcl`` from the die size, and ``make flat-ir`` writes its feed points to ``build/ir/bumps.toml``.
+Bumps of 16 um stand on a 50 um grid centred on the die, alternating VDD and VSS in both directions. On the current die that is 9 columns by 8 rows, 72 bumps: the south-west bump sits at (24.667, 10.085) um and is VDD, and a bump is VDD where its row plus column is even (36 VDD, 36 VSS). Straps of 1.6 um run over the whole die in VDD and VSS pairs, a pair every 6.25 um, vertical on M9 and horizontal on M8, with a pair centred on each bump column and row, so that every bump lands on M9 straps of its own net. M7 and M6 straps take the current down to the partitions' M5 straps and the top's rails. The bump grid is computed by ``scripts/bumps.tcl`` from the die size. ``make bump-sources`` writes its 1,152 feed points (576 for each net) into the sign-off's configuration, and ``make flat-ir`` writes the same points to ``build/ir/bumps.toml``.
 
 Note that the top's abstract has VDD and VSS pins only where rails and straps end at the west and east die edges, on M1, M2, M6 and M8. The M9 straps under the bumps are in the GDS and the DEF but are not pins of the abstract.
 
@@ -121,39 +194,44 @@ Clocks
 
 Uncertainty is 30 ps for setup and 8 ps for hold. No data crosses between the two clocks, and the only asynchronous inputs are the two resets.
 
-The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt``, on the layouts of run top-route-2). ``make flat-skew`` times SS and FF only.
+The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt``, on the layouts of run top-route-3, run 3). ``make flat-skew`` times SS and FF only.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk``, 47,539 registers
+   * - ``core_clk``, 47,567 registers
      - SS
      - FF
    * - earliest register (ps)
-     - 662.0
-     - 353.3
+     - 761.0
+     - 411.8
    * - latest register (ps)
-     - 748.9
-     - 418.6
+     - 822.2
+     - 455.5
    * - mean (ps)
-     - 700.0
-     - 381.8
+     - 787.1
+     - 431.5
    * - skew, against the specification's 100 ps
-     - 86.9
-     - 65.3
-   * - mean of the top's own 6,715 registers (ps)
-     - 732.0
-     - 403.9
+     - 61.2
+     - 43.7
+   * - mean of the top's own 6,743 registers (ps)
+     - 803.1
+     - 438.0
+   * - the top's mean against the flat mean, aimed at within 5 ps
+     - +16.1
+     - +6.5
    * - partition clock pins (ps)
-     - 329.9 to 342.7
-     - 178.0 to 194.1
+     - 425.1 to 431.4
+     - 233.5 to 240.3
 
-For ``bus_clk`` the top's timing views give the clock tree from the pin to the passing stages as 443 to 478 ps at SS, 315 to 346 ps at TT and 242 to 271 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` at zero input slew, from ``make handoff LEVEL=prs_cluster`` on the layouts of run top-route-2). The same views give 639 to 744 ps, 451 to 538 ps and 343 to 418 ps for ``core_clk``.
+Inside a partition, its timing views give the clock tree from the ``core_clk`` pin to its registers as 322.8 to 392.3 ps at SS, 231.5 to 281.0 ps at TT and 178.3 to 216.8 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge at zero input slew, ``build/prs_partition/abstract/*.lib`` of run partition-route-2).
+
+At the ports, every register of ``bus_clk`` lies within 12.5 ps of that clock's mean arrival at SS and 9.6 ps at FF, against 47.6 ps, and every port register of ``core_clk`` within 38.8 ps and 29.3 ps, against 50 ps (``port_skew`` in ``build/so_cluster_full/report.json``, run top-route-3, run 3). The top's own timing views were not written for this layout, so the range of their clock tree paths is not given here.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 739 ps after the edge at the ``core_clk`` pin at SS, 532 ps at TT and 411 ps at FF, and 520, 372 and 287 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-2). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
+The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 807 ps after the edge at the ``core_clk`` pin at SS, 576 ps at TT and 442 ps at FF, and 543, 390 and 301 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-3, run 3). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +286,7 @@ An input budget is the delay outside the cluster from the reference edge to the 
 Resets
 ------
 
-Each reset acts on its own domain alone and goes through a synchronizer of two flops in the north strip, which asserts at once and releases on the second rising edge of its clock after the pin rises. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
+Each reset acts on its own domain alone and goes through a synchronizer of two flops, which asserts at once and releases on the second rising edge of its clock after the pin rises. Both synchronizers stand in the vertical channel at the middle of the die. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +296,7 @@ Each reset acts on its own domain alone and goes through a synchronizer of two f
      - after the release
    * - ``core_rst_n``
      - ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0 from the moment the pin falls, even with the clock stopped. Contexts, queues, vectors, configuration packets and partition registers are cleared, and the table contents become undefined. The passing bus keeps running.
-     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` of run top-route-2 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
+     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-3, run 3 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
    * - ``bus_rst_n``
      - The two passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after the pin falls. The core domain keeps parsing.
      - The word on ``pass_in`` at the third rising edge of ``bus_clk`` after the pin rises is the first that is passed on, and it appears on ``pass_out`` after the fourth.
@@ -240,7 +318,14 @@ Memory BIST
 
 Each partition marches its four SRAMs on a BIST start command (opcode 5) to that partition. The reply comes when the command is accepted. The partition clears ``enable``, stops accepting windows, parses the windows that it holds, and then runs the march given in "BIST" of the interface specification. Software polls register ``BIST`` (0x02) until ``done`` is set and then reads ``fail`` and, on a fail, the failing SRAM and address. During the BIST, table accesses, register writes and a second start to that partition get ``BUSY``. At the end the tables hold zeros and ``enable`` is 0, so software reloads the tables before it sets ``enable``.
 
-The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` of run top-route-2 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
+The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-3, run 3 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
+
+The BIST also runs on the final netlists, at the cluster level and through configuration packets as software would send them::
+
+    scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
+        --partition-netlist build/prs_partition/6_final.v
+
+It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-3, run 3 and run partition-route-2 both cases passed in 12 s. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
 
 Scan
 ----
@@ -261,13 +346,13 @@ Every flop is on a scan chain except the four of the two reset synchronizers. Ea
    * - ``scan_in[144]`` to ``scan_in[160]``
      - 17, the top's
      - ``core_clk``
-     - 394 or 395
+     - 396 or 397
    * - ``scan_in[161]`` to ``scan_in[163]``
      - 3, the top's
      - ``bus_clk``
      - 362 or 363
 
-The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``), and all stay under the specification's 400 flops. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not.
+The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-3, run 3), and all stay under the specification's 400 flops. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of both levels (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives.
 
 .. list-table::
    :header-rows: 1
@@ -289,25 +374,25 @@ The lengths come from the chain lists that the flow writes when it stitches the 
      - 0
      - functional data is captured with the clock gates open
 
-``scan_en`` drives a buffer tree in each partition and in the top.
+The constraints of each mode hold ``test_mode`` and ``scan_en`` by case analysis, both at 0 in the functional mode and both at 1 in the shift mode. Capture has no constraint set of its own. ``scan_en`` drives a buffer tree in each partition and in the top.
 
 Power, drop and hot spots
 -------------------------
 
-Power is taken at SS with the activity of the bench run ``test=virus``, which keeps all six engines busy with eight-label stacks, every extraction used and inverting headers, while the passing bus toggles every cycle. The SRAMs count with the stated 5 mW for each ``fakeram_256x128`` and 3 mW for each ``fakeram_256x64``.
+Power is taken at SS with the activity of the bench run ``test=virus`` (see "Running the virus workload"). The SRAMs count with the stated 5 mW for each ``fakeram_256x128`` and 3 mW for each ``fakeram_256x64`` and have typical views only, so every figure in this section is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - power at the virus workload (mW)
+     - power at the virus workload, estimate (mW)
      - run
    * - ``prs_partition``
-     - 35.47, of which 27.38 in its SRAMs
-     - partition-route-1, run 6 (``runs/signoff.csv``, ``build/so_partition_full/report.json``)
+     - 36.64, of which 27.38 in its SRAMs
+     - partition-route-2 (``build/so_partition_full/report.json``)
    * - ``prs_cluster``, whole
-     - 239.81, the six partitions at 35.47 each and 26.97 in the top's own cells
-     - top-route-2 (``runs/signoff.csv``)
+     - 249.02, the six partitions at 36.64 each and 29.20 in the top's own cells
+     - top-route-3, run 3 (``build/so_cluster_full/report.json``)
 
 The specification allows 3% of static drop on each rail at 1.25 times the virus power, analyzed flat through the partitions. The share of each level at the virus power is 0.3% for the partition and 2.1% for the top.
 
@@ -315,30 +400,54 @@ The specification allows 3% of static drop on each rail at 1.25 times the virus 
    :header-rows: 1
 
    * - analysis
-     - result
+     - result (estimate)
      - limit
      - source
-   * - flat, both levels, 1.25 times the virus power (299.8 mW) at 0.63 V
-     - VDD 12.97 mV (2.06%), VSS 13.89 mV (2.21%), worst at an action SRAM pin of ``u_partition0``
+   * - flat, both levels, 1.25 times the virus power (311.3 mW) at 0.63 V
+     - VDD 14.03 mV (2.23%), VSS 14.31 mV (2.27%), worst at action SRAM pins of ``u_partition2``. The top's own area reads 10.26 mV and 13.07 mV.
      - 3%
-     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run top-route-2
-   * - the top alone, virus power
-     - VDD 2.55%, VSS 2.57%, at the middle of ``u_partition4``
+     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run top-route-3, run 3
+   * - the top alone, virus power, in the sign-off's model
+     - VDD 2.18%, VSS 2.21%, at the middle row of ``u_partition2`` and ``u_partition4``
      - 2.1%
-     - run top-route-2
+     - run top-route-3, run 3 (``ir`` in ``build/so_cluster_full/report.json``)
    * - the partition alone, virus power
-     - 0.16%
+     - VDD 0.153%, VSS 0.164%
      - 0.3%
-     - partition-route-1, run 6 (``ir_drop_pct`` in ``build/so_partition_full/report.json``)
+     - run partition-route-2 (``ir`` in ``build/so_partition_full/report.json``)
    * - hot spots, 20 x 20 um bins at 1.25 times the virus power
-     - 26 bins over twice the mean density of the rows, worst 3.11 in ``u_partition2``, in the context-window registers and their shift multiplexers
+     - 14 bins over twice the mean density of the rows (0.80 W/mm2), worst 2.66 in the top's vertical channel at (200 to 220, 80 to 100) um, where run hot-spots-2 found the channel repeaters of the west column's vectors. The worst bin in a partition reads 2.35, over a context-window region of ``u_partition1``.
      - 2
-     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run top-route-2, and ``runs/hot-spots-1.rst``
+     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run top-route-3, run 3
+
+The sign-off's drop of the top alone draws each partition's whole current at one node in the middle of the partition and ties it along a single row to the partition's thin M5 pin straps. On the layout of run top-route-2, 53% of its figure lay in those straps and not in the top's grid (run top-ir-1). The flat analysis runs in the sign-off's solver with the sign-off's resistances and bumps. Loaded as the sign-off loads the top, it gave the sign-off's voltages within 1 uV on every pin of that layout (run top-ir-1). It draws every cell's current where the cell stands, and it is the figure that the 3% limit is checked against.
 
 Running the virus workload
 --------------------------
 
-This section describes ``make virus``, which runs the workload behind the power figures, and is completed together with that target.
+``make virus`` runs the bench's power virus (``+test=virus``) on the RTL and on the final netlists of both levels, so ``make finish`` must have run at each level first. The partition's netlist runs under the top's RTL, and the cluster's netlist runs over six copies of the partition's netlist.
+
+In the workload all six engines are kept busy with eight-label MPLS stacks, one packet about every ten cycles on each port, with every extraction used and each header the inverse of the one before. The passing bus toggles on every bus cycle. The activity is taken from 668.8 ns, where the RTL run prints the workload's start, to the end of the run, so that the configuration before it does not thin the toggle rates. Each netlist run must pass the bench and print the same start as the RTL.
+
+The activity is written as SAIF by cell pin into ``build/virus/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - ``read_saif -scope``
+     - cell pins annotated
+   * - ``partition.saif``
+     - ``prs_tb/dut/u_partition0``
+     - 142,084 of ``prs_partition``, none left out
+   * - ``cluster.saif``
+     - ``prs_tb/dut``
+     - 1,015,810 of ``prs_cluster`` with its partitions, none left out
+   * - ``rtl.saif``
+     - ``prs_tb/dut``
+     - by net, for the RTL
+
+The whole target takes about 2 minutes. On the final netlists of run partition-route-2 and run top-route-3, run 3 it took 124 s, of which 38 s for the partition's netlist and 84 s for the cluster's. ``make virus-cases`` holds the bad inputs on which the target must fail: a partition netlist with one output bit inverted, activity by net as the simulator writes it, and activity with a net left out.
 
 Estimates
 ---------
@@ -347,12 +456,12 @@ The following figures are estimates:
 
 - power, static drop and hot spots, because the SRAMs count with stated currents and have a typical view only. The activity also comes from a simulation without cell delays, so glitch power is left out.
 - timing of every path that starts or ends at an SRAM, because the SRAMs have a typical view only. They are timed at every corner with that view and a derate of 10%.
-- the top's timing in its own sign-off and the timing views above, because they read the partitions through their views, not their netlists. The flat timing across both levels is the check of both.
+- the top's timing in its own sign-off, because it reads the partitions through their views, not their netlists. The flat timing across both levels is the check of both.
 
 Not signed off
 --------------
 
-The partition passes the sign-off command (run partition-route-1, run 6). The cluster does not. These items stand open in ``signoff/pending``:
+The partition passes the sign-off command in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster does not. In run top-route-3, run 3, 26 checks pass and hold is +9.0 ps at FF, but the electrical check fails on one slew pin, and the slack and drop checks stand open in ``signoff/pending``, which also lists the project's own open checks. The open items are below.
 
 .. list-table::
    :header-rows: 1
@@ -361,22 +470,23 @@ The partition passes the sign-off command (run partition-route-1, run 6). The cl
      - figure
      - run
    * - setup at SS in the functional mode
-     - -44.0 ps at 10 of 19,256 endpoints, from ``vec_ready`` to the clock gates of the merge's output and skid registers
-     - top-route-2
+     - -1.9 ps at 1 of 19,327 endpoints, from ``hdr3_valid`` to the ``hdr_valid`` pin of ``u_partition3``
+     - top-route-3, run 3
    * - slew
-     - 20 pins over the 0.32 ns limit at SS, worst 0.574 ns at a vector repeater and 0.544 ns at passing-bus scan inputs
-     - top-route-2
+     - 1 pin over the 0.32 ns limit at SS, 0.3233 ns at ``vector_repeater9334/A``, a vector repeater in the vertical channel. TT and FF are met.
+     - top-route-3, run 3
    * - static drop of the top alone
-     - 2.55% on VDD and 2.57% on VSS against its 2.1% share
-     - top-route-2
+     - 2.18% on VDD and 2.21% on VSS against its 2.1% share. This is a fault of the sign-off's model of a partition's current (see "Power, drop and hot spots"), and the flat analysis stands in for it, at 2.23% and 2.27% against 3% (estimate).
+     - top-route-3, run 3, and top-ir-1
    * - hot spots
-     - 26 bins over twice the mean, worst 3.11
-     - top-route-2, ``make hot-spots``
+     - 14 bins over twice the mean, worst 2.66 (estimate)
+     - top-route-3, run 3, ``make hot-spots``
    * - flat timing
-     - setup -42.3 ps at 75 of the top's output ports at SS (``hdrN_ready``, ``cfg_out_data``), and hold -4.5 ps at 3 endpoints of the top at SS, in both modes. FF is met.
-     - top-route-2, ``make flat-timing``
-   * - partition utilization
-     - 51.6% of the core after the clock tree and repair (48.0% placed), against 48%
-     - partition-route-1, run 6
-
-The hold slack of the top alone at FF is +5.2 ps (run top-route-2).
+     - setup at SS in the functional mode misses at 4 endpoints, ``hdr0_ready``, ``hdr2_ready`` and ``hdr4_ready`` by 19.1, 14.3 and 6.8 ps and ``vec_port[1]`` by 0.8 ps. FF and the shift mode are met, and hold is met everywhere.
+     - top-route-3, run 3, ``make flat-timing``
+   * - clock balance between the levels
+     - the top's own registers are clocked 16.1 ps after the flat mean at SS and 6.5 ps after it at FF, against 5 ps
+     - top-route-3, run 3, ``make flat-skew``
+   * - global route overflow
+     - the global route ends a few tracks over on gcell edges in the channels (5 tracks on 5 edges, and 4 on 4 after the repair's reroute). The detailed route closes them with no marker, but the item DR-2 of "Design review of the parser cluster" stays open until the global route ends with none.
+     - top-route-3, run 3
