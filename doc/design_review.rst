@@ -139,7 +139,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - A context-window region of 640 um2 holds one window's 512 scan flops (184 um2) and its byte multiplexers, so it is at least 29% full against an even 33% before, while the row mean falls to 0.91 of the old figure over the larger core. Worked through from the old 3.09, the region's bins still read about 3.0 times the mean, not the 1.5 times the plan gave.
      - critical
      - The regions are sized from power per cell area, not from power alone: about 1,260 um2 a window for 1.5 times the mean, with the density inside the region held down. Until then the plan's 1.5 times is an intent, and the figure that counts is the flat hot-spot check.
-     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.65 in the top's vertical channel (``runs/hot-spots-2.rst``).
+     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.66 in the top's vertical channel (``runs/hot-spots-2.rst``).
      - open
    * - DR-22
      - On the new die the top alone still drops more than its 2.1% share: scaled from 2.55% and 2.57% on 63 bumps to 72 bumps it reads about 2.23% to 2.29%, and the sum with the partition's 0.16% exceeds 2.4%.

@@ -248,6 +248,17 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 166,330 die, 9,222 top cells, 1 slew pin over
      - ``top-route-3.rst``; pictures ``prs_cluster-final.png``, ``prs_cluster-units.png``
+   * - flat-ir, top-route-3 run 3
+     - ``66a7512``
+     - both, flat
+     - flat drop and its check against the top's sign-off model
+     -
+     -
+     -
+     -
+     -
+     - 2.23% VDD, 2.27% VSS at 1.25 times the virus power; the top alone as the sign-off loads it 2.178% and 2.211% against its 2.1781% and 2.2113%
+     - pictures ``ir-VDD.png``, ``ir-VSS.png`` (``make ir-maps``)
    * - hot-spots-2
      - ``66a7512``
      - both, flat
@@ -257,5 +268,5 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      -
      -
      -
-     - worst bin 2.65 of the mean, 14 bins over
+     - worst bin 2.66 of the mean, 14 bins over (run 3)
      - ``hot-spots-2.rst``

@@ -12,6 +12,8 @@ The third attempt (Partition route 2) gives each window's registers and byte mul
     over       (40, 80) to (60, 100) um, ratio 2.26, 0.726 mW on 400 um2, u_partition0, (44.0, 68.0) um in the partition
     FAIL 14 bins above 2 times the average density
 
+On the layout of run 3 the same 14 bins are over, the worst at 2.66 (0.471 mW).
+
 .. list-table::
    :header-rows: 1
 
@@ -31,9 +33,9 @@ The third attempt (Partition route 2) gives each window's registers and byte mul
      - not measured (the route failed)
      -
      -
-   * - regions of 640 um2 and padding (this record)
+   * - regions of 640 um2 and padding (this record, runs 2 and 3)
      - 2.35
-     - 2.65
+     - 2.65, 2.66
      - 14
 
 The partition bins that remain over the limit overlap the regions (the regions lie 23.7 to 37.0 and 63.7 to 77.0 um up the partition, from x = 12 um). The regions were sized from the windows' power alone (about 0.48 mW each), and a bin that covers most of a region and the padded shift logic beside it reads 2.0 to 2.35 times the mean. Which cells in those bins draw how much was not broken down for this record. The review of the changed plan (DR-21) reached the same conclusion from the regions' fill: sized from power per cell area, each region needs about 1,260 um2 with its density held down. The worst bin is in the top's vertical channel at (200 to 220, 80 to 100) um, where the channel repeaters of the west column's vectors stand at the height of the registers they feed, and their 0.47 mW falls on 221 um2 of rows.

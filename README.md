@@ -23,7 +23,7 @@ The routed top (run top-route-3, run 3): six partitions in three rows of two wit
 | core clock skew, flat | 100 ps | 61.2 ps at SS, 43.7 ps at FF | `66a7512`, `make flat-skew` |
 | top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | +16.1 ps at SS, +6.5 ps at FF | `66a7512`, `make flat-skew` |
 | static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.23% VDD, 2.27% VSS (estimate) | `66a7512`, `make flat-ir` |
-| hot spots | no 20 x 20 um bin over twice the mean | 14 bins over, worst 2.65 (estimate) | `66a7512`, `make hot-spots` |
+| hot spots | no 20 x 20 um bin over twice the mean | 14 bins over, worst 2.66 (estimate) | `66a7512`, `make hot-spots` |
 | static drop, top alone | 2.1% (the limit's share) | 2.18% VDD, 2.21% VSS (estimate; a fault of the command's partition model, see below) | `66a7512`, top-route-3 run 3 |
 | static drop, partition alone | 0.3% (the limit's share) | 0.16% (estimate) | `8861e90`, partition-route-2 |
 | port throughput | 200 Mpps | 200.0 Mpps | `66a7512`, bench `+test=throughput` |
@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's setup at SS, -1.9 ps at one window valid into an east partition (run top-route-3 run 3),
 - one vector repeater at 0.3233 ns of slew against 0.32 ns,
 - the top's drop check (2.18% and 2.21% against its 2.1% share). The command draws each partition's whole current at one node and ties it along a single row to the partition's thin pin straps, so 53% of the figure lies in the partition's own straps (`runs/top-ir-1.rst`). The row is a fault of the command, and the flat analysis, reconciled with the command's model to within 1 uV on the top alone, stands in: 2.23% and 2.27% at 1.25 times the virus power against 3% (estimate),
-- hot spots: 14 bins over twice the mean, worst 2.65 in the top's vertical channel and 2.35 on a partition's context-window region, after three attempts (`runs/hot-spots-1.rst`, `runs/hot-spots-2.rst`),
+- hot spots: 14 bins over twice the mean, worst 2.66 in the top's vertical channel and 2.35 on a partition's context-window region, after three attempts (`runs/hot-spots-1.rst`, `runs/hot-spots-2.rst`),
 - flat timing: the west partitions' ready outputs miss by up to 19.1 ps at SS with port budgets counted from the flat mean of all registers,
 - the top's own registers clock 16.1 ps after the flat mean at SS, against 5 ps,
 - the top's global route ends 1 to 5 tracks over in the channels, which the detailed route closes with no marker (DR-2).
