@@ -150,7 +150,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
    * - DR-23
      - With one gate a slice, ``vec_ready``'s slack still depends on where its pin and loads stand: with the pin at one end of the 370 um east strip, the farthest of the 16 gate enables is about 31 ps late.
      - major
-     - The ``vec_ready`` pin stands at the middle of the east edge, and every clock gate enabled from a single input port stands beside that port, so only the gates' clock wires cross the strip.
+     - The ``vec_ready`` pin stands at the middle of the east edge, and every clock gate enabled from a single input port is moved beside that port before the tree is built. The tree builder places the gates among their registers again, so the final gates stand along the strip; the enable paths keep 16.5 ps in the flow's timing of the final layout.
      - Setup at SS on ``vec_ready`` at the tree stage and at sign-off on Top routing 3, runs 1 to 3: met.
      - closed
    * - DR-24

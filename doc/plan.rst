@@ -616,7 +616,7 @@ The vector output
 
 ``vec_ready`` acts in the cycle in which it is seen. It enters the merge without a register and reaches only the enables of the output and skid clock gates and the two valid flags, so a vector can leave every cycle and a stalled vector is neither lost nor repeated. A registered ``vec_ready`` would tell the merge of a transfer a cycle late, and the merge would either offer the taken vector again or drop ``vec_valid`` for a cycle after each transfer (500 Mpps against the 893 needed).
 
-A clock gate runs ahead of its registers by the depth of the tree behind it. With one output gate and one skid gate for the whole vector, each gate sat at the root of a subtree of about 300 ps along the east strip, and ``vec_ready`` missed the gate enables by 44 ps at sign-off (Top routing 2). The output and skid registers now have one gate for each data slice, the eight 96-bit slices that the merge's select copies already use (``SELECT_COPIES`` = 8), and all sixteen gates stand beside the ``vec_ready`` pin. The tree builder pads the subtree under each gate to the common target, so a gate's clock comes about 285 ps ahead of its registers however few it drives, and only the enable path is short when the gate stands at the port. Port and status of the output register load on the free clock with an enable, and those of the skid stage on the first slice's gate. ``vec_ready`` meets at the tree stage and at sign-off (Top routing 3).
+A clock gate runs ahead of its registers by the depth of the tree behind it. With one output gate and one skid gate for the whole vector, each gate sat at the root of a subtree of about 300 ps along the east strip, and ``vec_ready`` missed the gate enables by 44 ps at sign-off (Top routing 2). The output and skid registers now have one gate for each data slice, the eight 96-bit slices that the merge's select copies already use (``SELECT_COPIES`` = 8), and the flow moves all sixteen gates beside the ``vec_ready`` pin before the tree is built. The tree builder pads the subtree under each gate to the common target, so a gate's clock comes about 285 ps ahead of its registers however few it drives, and it places each gate among its slice's registers again. With the step, ``vec_ready`` met in every run of Top routing 3; without it, it missed by up to 41.7 ps. The flow's timing of the final layout gives its enable paths 16.5 ps to spare. Port and status of the output register load on the free clock with an enable, and those of the skid stage on the first slice's gate. ``vec_ready`` meets at the tree stage and at sign-off (Top routing 3).
 
 Power and IR drop
 -----------------

@@ -9,7 +9,7 @@ Vector port
 Top routing 2 failed at sign-off with ``setup/func/SS: -0.04401 ns, vec_ready to u_vector_merge.u_skid_gate.u_cell/ENA``. The merge now has an output and a skid clock gate for each data slice (RTL commit ``9815034``).
 
 - With four slices the tree stage still missed by 13 ps, and with eight it met in one run and missed by 41.7 ps in the next. The tree builder pads the subtree under each gate to the common target, so a gate's clock comes about 285 ps ahead of its registers however few it drives.
-- The gates enabled from a single input port now stand beside that port, so only their clock wires cross the strip. The enable path fell from about 150 ps to about 60 ps, and ``vec_ready`` met at every stage since.
+- The gates enabled from a single input port are now moved beside that port before the tree is built. The tree builder places each gate among its registers again (the final gates stand along the strip from 59 to 291 um), so the step does not keep the gates at the port, but ``vec_ready`` met at every stage of every run since, and the flow's timing of the final layout gives its enables 16.5 ps to spare. Why the step helps was not found.
 
 The bench's ``test=ready_drop`` (ready dropped for one and for two cycles after each transfer, 1,020 vectors checked in port order) passes on the changed merge, as do ``test=backpressure`` and ``test=throughput`` (1,000 Mpps), and the synthesized top is proved equal to its RTL.
 

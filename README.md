@@ -19,7 +19,7 @@ The routed top (run top-route-3, run 3): six partitions in three rows of two wit
 | setup at SS, top (partitions by their views) | 0 ps or more | -1.9 ps at 1 endpoint (`hdr3_valid` into `u_partition3`) | `66a7512`, top-route-3 run 3 |
 | hold at FF, top | 0 ps or more | +9.0 ps | `66a7512`, top-route-3 run 3 |
 | slew, top | 0.32 ns | 0.3233 ns at one vector repeater, all other pins within | `66a7512`, top-route-3 run 3 |
-| flat timing, both levels | met at SS and FF in both modes | func SS: setup -19.1 ps at 4 ready outputs; func FF and shift at SS and FF met, hold met | `66a7512`, `make flat-timing` |
+| flat timing, both levels | met at SS and FF in both modes | func SS: setup -19.1 ps at 4 endpoints (hdr0, hdr2 and hdr4_ready, vec_port[1]); func FF and shift at SS and FF met, hold met | `66a7512`, `make flat-timing` |
 | core clock skew, flat | 100 ps | 61.2 ps at SS, 43.7 ps at FF | `66a7512`, `make flat-skew` |
 | top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | +16.1 ps at SS, +6.5 ps at FF | `66a7512`, `make flat-skew` |
 | static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.23% VDD, 2.27% VSS (estimate) | `66a7512`, `make flat-ir` |
@@ -35,7 +35,7 @@ The routed top (run top-route-3, run 3): six partitions in three rows of two wit
 | partition outline | about 2:1, 48% utilization; die at most 20,400 um2 | 200.66 x 100.71 um (20,209 um2, 2.00:1), 44.8% placed, 47.2% final | `8861e90`, partition-route-2 |
 | top outline | about 1.2:1, channels at most 12 um; die at most 168,000 um2 | 449.33 x 370.17 um (166,330 um2, 1.21:1), channels at most 11.99 um | `66a7512`, top-route-3 run 3 |
 | SLVT share | at most 35% per level | partition 7.8%, top 10.4% | `66a7512`, `make check-targets` |
-| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284, top 20 of at most 395; shift test through every chain | `66a7512`, `make scan-shift` |
+| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284, top 20 of its own of at most 397; shift test through every chain | `66a7512`, `make scan-shift` |
 | BIST on the final netlists | shown | partition: healthy and 11 faults; cluster through configuration packets: healthy and four faulty SRAMs | `66a7512`, `scripts/run_bist_fault.sh` |
 
 Figures of power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so they are estimates.
