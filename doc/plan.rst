@@ -695,7 +695,8 @@ Short scripts of the project cover what the sign-off command does not:
 - a scan shift simulation through each chain of the final netlist at both levels
 - a short four-state simulation in which no control output is unknown after reset, or while ``core_rst_n`` is held low with the clock stopped
 - a test of the SRAM models: write ones and then zeros to one entry and read zeros, and read X after a write
-- a BIST run with a faulty SRAM model, on the RTL and on the final netlist, which must report the failing SRAM and address
+- a BIST run with a faulty SRAM model, on the RTL and on the final netlist, which must report the failing SRAM and address, and the cluster's run through configuration packets on the final netlists of both levels, healthy and with four faulty SRAMs
+- the virus workload on the RTL and on the final netlists of both levels, which writes the activity for power analysis
 - a four-state run of ``+test=core_reset`` with SRAM models that lose every word at a core reset, in which tables read back unknown until software reloads them
 - flat timing across the hierarchy at both corners
 - the flat IR analysis at 1.25 times the virus power and its hot-spot map in 20 x 20 um bins
@@ -703,6 +704,8 @@ Short scripts of the project cover what the sign-off command does not:
 - a check in CI that holds the placed design and the flow's settings to the floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, routing layers
 
 The rest is the ``signoff`` command, configured in ``signoff/`` for each level and run on the partition first and then on the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with extracted parasitics, port budgets and skew, electrical limits, the layout, the grid and its static drop, DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs the command and those scripts. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at each level, the project's own function tests with their bad inputs, the flow of the partition through global placement with ``signoff run --early`` at each level, and the floorplan check.
+
+On the final netlists and layouts of Partition route 2 and Top routing 3 we ran the sign-off command whole at each level, the floorplan and target checks, the scan shift through every chain at both levels, both BIST runs, the four-state run, the virus workload, flat timing and skew at SS and FF in both modes, the flat drop and its check against the top's sign-off model, and the hot-spot check. Gate-level simulation of the bench runs on the netlists is the sign-off's own. No timing simulation with delays was run, and no ATPG.
 
 The findings of the design review and the test or run that covers each are kept in "Design review of the parser cluster".
 
