@@ -270,3 +270,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      -
      - worst bin 2.66 of the mean, 14 bins over (run 3)
      - ``hot-spots-2.rst``
+   * - make-signoff-1
+     - ``4fa7aef``
+     - both, from a clean checkout
+     - ``make signoff``, 79 minutes
+     - -1.9 (top)
+     - -1.9 (top)
+     - +9.0 (top)
+     - 5 tracks (global route)
+     - 0
+     - 20,209 and 166,330 die
+     - ``make-signoff-1.rst``: 14 steps pass, 5 fail

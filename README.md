@@ -10,6 +10,8 @@ The routed top (run top-route-3, run 3): six partitions in three rows of two wit
 
 ## Targets and results
 
+The figures come from the runs named in the last column, on the layouts that `make signoff` rebuilt from a clean checkout of `4fa7aef` with the same figures (`runs/make-signoff-1.rst`).
+
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 28 checks | `8861e90`, partition-route-2 |
@@ -54,7 +56,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's own registers clock 16.1 ps after the flat mean at SS, against 5 ps,
 - the top's global route ends 1 to 5 tracks over in the channels, which the detailed route closes with no marker (DR-2).
 
-`make signoff` from a clean checkout was started on commit `4fa7aef`; its result is recorded in `runs/` only if it finished in the session, and otherwise it was not run to the end.
+`make signoff` from a clean checkout of commit `4fa7aef` took 79 minutes and reproduced every figure of the table to the last digit (`runs/make-signoff-1.rst`). Its sign-off runs also failed the lock, levels and record checks, because the clone's copy of the locked limits and the recorded top figures were older than the commit; the lock check passed on the same clone once its copy was current. No release run was made, since the top is not signed off: this is not release 1.0.
 
 ## Layout of the repository
 
