@@ -54,7 +54,7 @@ make signoff 1: both levels from a clean checkout
 
 Three failures of the sign-off runs come from the run's place and time, not from the design:
 
-- ``lock`` at both levels: the clone was made in a folder whose ``../shared`` copy still held the limits from before the drop shares and outline goals were changed. The partition's lock check, run again on the same clone once that copy was brought up to date, passed (``signoff run signoff/prs_partition.toml --only lock``).
+- ``lock`` at both levels: the clone was made in a folder where the locked limits that the lock check compares against were an older copy, from before the drop shares and outline goals were changed. The partition's lock check, run again on the same clone once that copy was brought up to date, passed (``signoff run signoff/prs_partition.toml --only lock``).
 - ``levels`` at the top: it fails because the partition's run failed on ``lock``.
 - ``record`` at the top: the clone's ``runs/signoff.csv`` held the top's figures of Top routing 2; the record of Top routing 3, run 3 was committed after the clone was made.
 
