@@ -461,7 +461,7 @@ The following figures are estimates:
 Not signed off
 --------------
 
-The partition passes the sign-off command in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster does not. In run top-route-3, run 3, 26 checks pass and hold is +9.0 ps at FF, but the electrical check fails on one slew pin, and the slack and drop checks stand open in ``signoff/pending``, which also lists the project's own open checks. The open items are below.
+The partition passes the sign-off command in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster does not. In run top-route-3, run 3, 26 checks pass and hold is +9.0 ps at FF, and the electrical check failed on one slew pin, which run 4 mended with a same-footprint SLVT driver (electrical passes there); the slack and drop checks stand open in ``signoff/pending``, which also lists the project's own open checks. The open items are below.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,7 @@ The partition passes the sign-off command in run partition-route-2, with setup +
      - -1.9 ps at 1 of 19,327 endpoints, from ``hdr3_valid`` to the ``hdr_valid`` pin of ``u_partition3``
      - top-route-3, run 3
    * - slew
-     - 1 pin over the 0.32 ns limit at SS, 0.3233 ns at ``vector_repeater9334/A``, a vector repeater in the vertical channel. TT and FF are met.
+     - In run 3, 1 pin over the 0.32 ns limit at SS, 0.3233 ns at ``vector_repeater9334/A``, a vector repeater in the vertical channel. Met in run 4.
      - top-route-3, run 3
    * - static drop of the top alone
      - 2.18% on VDD and 2.21% on VSS against its 2.1% share. This is a fault of the sign-off's model of a partition's current (see "Power, drop and hot spots"), and the flat analysis stands in for it, at 2.23% and 2.27% against 3% (estimate).

@@ -281,3 +281,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 20,209 and 166,330 die
      - ``make-signoff-1.rst``: 14 steps pass, 5 fail
+   * - top-route-3, run 4
+     - this record's commit
+     - prs_cluster
+     - sign-off, whole (DRC and clock checks unfinished at the record)
+     - -1.9
+     - -1.9
+     - not read
+     - 5 tracks (global route)
+     - 0
+     - 166,330 die, no slew pin over
+     - ``top-route-3.rst``

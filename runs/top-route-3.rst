@@ -156,7 +156,16 @@ Run 3 (flow of commit ``66a7512``)::
              setup_slack_ns=-0.0019 hold_slack_ns=0.008953
     SIGNOFF FAIL prs_cluster (not signed off): 26 passed; failed: electrical; open: ir, slack
 
-The drop is a fault of the sign-off's model of a partition's current (``runs/top-ir-1.rst``), and stays in ``signoff/pending`` as a 'tool:' row with the reconciled flat analysis standing in. The slew pin is a vector wire that the flow's extraction reads under the limit. An ECO that opens every held net over nine tenths of the limit mended it in the flow, but the same run's repair ended at -7.5 ps, so it was not kept. The 1.9 ps of setup and the 3.3 ps of slew are the open misses of the top.
+The drop is a fault of the sign-off's model of a partition's current (``runs/top-ir-1.rst``), and stays in ``signoff/pending`` as a 'tool:' row with the reconciled flat analysis standing in. The slew pin is a vector wire that the flow's extraction reads under the limit. An ECO that opens every held net over nine tenths of the limit mended it in the flow, but the same run's repair ended at -7.5 ps, so it was not kept. The 1.9 ps of setup and the 3.3 ps of slew were the open misses of the top after run 3.
+
+Run 4 adds one step to the finish stage: the driver of every net that reads within 2% of the slew limit in the flow's extraction takes the SLVT cell of the same size, which has the same footprint and pins, so no wire moves. It moved one driver (``vector_repeater9333``, 319.7 to 311.2 ps at its load in the flow's timing). The whole sign-off run on that layout::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        setup/func/SS: -0.0019 ns (at least 0), hdr3_valid to u_partition3/hdr_valid;
+                       1 of 19327 endpoints miss
+    OPEN  ir           0 of 2 items passed
+
+The run's remaining checks (DRC, clocks and the constraint checks) had not finished when this record was written; on the same layout less one master they passed in run 3.
 
 Flat across both levels, on the layouts of run 3 (``make flat-timing``, ``make flat-skew``):
 

@@ -188,6 +188,29 @@ if {$eco_needed && [llength [info commands routed_repair]]} {
   puts "ECO: [llength [marker_nets $eco_drc_file]] nets with markers left"
 }
 
+# SLEW MARGIN BY THRESHOLD
+# The sign-off's extraction read one vector wire 3.6 ps over the limit where this one read it
+# 0.3 ps under. The driver of every net that reads within 2% of the limit here takes the
+# SLVT cell of the same size, which has the same footprint and pins, so no wire moves.
+set near_limit 313.6
+set swapped {}
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $near_limit} continue
+  set driver [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set driver [$driver getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL" || [$inst getName] in $swapped} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster $faster
+  lappend swapped [$inst getName]
+}
+puts "Slew margin: [llength $swapped] drivers of nets within 2% of the slew limit moved to SLVT: $swapped"
+
 # FILL
 # Decaps take the wider gaps and fillers the rest, so every row is filled.
 filler_placement [concat $decap_cells $filler_cells]

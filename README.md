@@ -6,7 +6,7 @@ The cluster parses the packet headers of six 100GbE ports for one sixteenth of a
 
 The routed top (run top-route-3, run 3): six partitions in three rows of two with 12 um channels, the vector merge in the east strip, the configuration unit in the north strip, and the passing pipe's two stages along the south and north edges. The full layout is in `runs/prs_cluster-final.png` and `runs/prs_partition-final.png`.
 
-**Status: not signed off.** The partition passes the sign-off command whole (SIGNOFF PASS). The top passes 26 of its checks and misses setup by 1.9 ps at one endpoint and the slew limit by 3.3 ps at one pin. Its drop check fails on a fault of the command's model of a partition's current, and the project's flat drop analysis stands in for it and meets the specification. The project's own checks miss on hot spots, flat timing and the top's mean clock arrival. Each miss stands in `signoff/pending`. The RTL was frozen at `57015a2`; the only change since is the vector merge's clock gates, one per data slice (`9815034`).
+**Status: not signed off.** The partition passes the sign-off command whole (SIGNOFF PASS). The top misses setup by 1.9 ps at one endpoint (run top-route-3 run 4, in which every slew meets). Its drop check fails on a fault of the command's model of a partition's current, and the project's flat drop analysis stands in for it and meets the specification. The project's own checks miss on hot spots, flat timing and the top's mean clock arrival. Each miss stands in `signoff/pending`. The RTL was frozen at `57015a2`; the only change since is the vector merge's clock gates, one per data slice (`9815034`).
 
 ## Targets and results
 
@@ -15,12 +15,12 @@ The figures come from the runs named in the last column, on the layouts that `ma
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 28 checks | `8861e90`, partition-route-2 |
-| sign-off, top | SIGNOFF PASS | FAIL: 26 checks pass; slew fails at 1 pin; setup and drop open | `66a7512`, top-route-3 run 3 |
+| sign-off, top | SIGNOFF PASS | not passed: run 3 failed slew at 1 pin with setup and drop open; in run 4 electrical passes and setup (-1.9 ps) and drop stay open | `66a7512`, top-route-3 runs 3 and 4 |
 | setup at SS, partition | 0 ps or more | +25.2 ps | `8861e90`, partition-route-2 |
 | hold at FF, partition | 0 ps or more | +6.2 ps | `8861e90`, partition-route-2 |
 | setup at SS, top (partitions by their views) | 0 ps or more | -1.9 ps at 1 endpoint (`hdr3_valid` into `u_partition3`) | `66a7512`, top-route-3 run 3 |
 | hold at FF, top | 0 ps or more | +9.0 ps | `66a7512`, top-route-3 run 3 |
-| slew, top | 0.32 ns | 0.3233 ns at one vector repeater, all other pins within | `66a7512`, top-route-3 run 3 |
+| slew, top | 0.32 ns | met at every pin (0.3233 ns at one vector repeater in run 3, mended by a same-footprint SLVT driver) | top-route-3 run 4 |
 | flat timing, both levels | met at SS and FF in both modes | func SS: setup -19.1 ps at 4 endpoints (hdr0, hdr2 and hdr4_ready, vec_port[1]); func FF and shift at SS and FF met, hold met | `66a7512`, `make flat-timing` |
 | core clock skew, flat | 100 ps | 61.2 ps at SS, 43.7 ps at FF | `66a7512`, `make flat-skew` |
 | top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | +16.1 ps at SS, +6.5 ps at FF | `66a7512`, `make flat-skew` |
@@ -49,7 +49,6 @@ Closed: the specification, plan and review table; the RTL at full size; the refe
 Open, each with its figure in `signoff/pending`:
 
 - the top's setup at SS, -1.9 ps at one window valid into an east partition (run top-route-3 run 3),
-- one vector repeater at 0.3233 ns of slew against 0.32 ns,
 - the top's drop check (2.18% and 2.21% against its 2.1% share). The command draws each partition's whole current at one node and ties it along a single row to the partition's thin pin straps, so 53% of the figure lies in the partition's own straps (`runs/top-ir-1.rst`). The row is a fault of the command, and the flat analysis, reconciled with the command's model to within 1 uV on the top alone, stands in: 2.23% and 2.27% at 1.25 times the virus power against 3% (estimate),
 - hot spots: 14 bins over twice the mean, worst 2.66 in the top's vertical channel and 2.35 on a partition's context-window region, after three attempts (`runs/hot-spots-1.rst`, `runs/hot-spots-2.rst`),
 - flat timing: the west partitions' ready outputs miss by up to 19.1 ps at SS with port budgets counted from the flat mean of all registers,
