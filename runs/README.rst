@@ -284,7 +284,7 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
    * - top-route-3, run 4
      - this record's commit
      - prs_cluster
-     - sign-off, whole (DRC and clock checks unfinished at the record)
+     - sign-off, whole: OPEN, 28 pass
      - -1.9
      - -1.9
      - not read

@@ -164,8 +164,10 @@ Run 4 adds one step to the finish stage: the driver of every net that reads with
     OPEN  slack        setup/func/SS: -0.0019 ns (at least 0), hdr3_valid to u_partition3/hdr_valid;
                        1 of 19327 endpoints miss
     OPEN  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed; clocks, sdc, lvs, routing, crossings pass
+    SIGNOFF OPEN prs_cluster (not signed off): 28 passed; open: ir, slack
 
-The run's remaining checks (DRC, clocks and the constraint checks) had not finished when this record was written; on the same layout less one master they passed in run 3.
+Every check that fails is on the pending list: the drop as a fault of the command, and setup by 1.9 ps.
 
 Flat across both levels, on the layouts of run 3 (``make flat-timing``, ``make flat-skew``):
 

@@ -6,7 +6,7 @@ The cluster parses the packet headers of six 100GbE ports for one sixteenth of a
 
 The routed top (run top-route-3, run 3): six partitions in three rows of two with 12 um channels, the vector merge in the east strip, the configuration unit in the north strip, and the passing pipe's two stages along the south and north edges. The full layout is in `runs/prs_cluster-final.png` and `runs/prs_partition-final.png`.
 
-**Status: not signed off.** The partition passes the sign-off command whole (SIGNOFF PASS). The top misses setup by 1.9 ps at one endpoint (run top-route-3 run 4, in which every slew meets). Its drop check fails on a fault of the command's model of a partition's current, and the project's flat drop analysis stands in for it and meets the specification. The project's own checks miss on hot spots, flat timing and the top's mean clock arrival. Each miss stands in `signoff/pending`. The RTL was frozen at `57015a2`; the only change since is the vector merge's clock gates, one per data slice (`9815034`).
+**Status: not signed off.** The partition passes the sign-off command whole (SIGNOFF PASS). The top's whole run gives SIGNOFF OPEN (top-route-3 run 4): 28 checks pass, and it misses setup by 1.9 ps at one endpoint. Its drop check fails on a fault of the command's model of a partition's current, and the project's flat drop analysis stands in for it and meets the specification. The project's own checks miss on hot spots, flat timing and the top's mean clock arrival. Each miss stands in `signoff/pending`. The RTL was frozen at `57015a2`; the only change since is the vector merge's clock gates, one per data slice (`9815034`).
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ The figures come from the runs named in the last column, on the layouts that `ma
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 28 checks | `8861e90`, partition-route-2 |
-| sign-off, top | SIGNOFF PASS | not passed: run 3 failed slew at 1 pin with setup and drop open; in run 4 electrical passes and setup (-1.9 ps) and drop stay open | `66a7512`, top-route-3 runs 3 and 4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; setup (-1.9 ps) and the drop (a fault of the command) open | `ef7ed59`, top-route-3 run 4 |
 | setup at SS, partition | 0 ps or more | +25.2 ps | `8861e90`, partition-route-2 |
 | hold at FF, partition | 0 ps or more | +6.2 ps | `8861e90`, partition-route-2 |
 | setup at SS, top (partitions by their views) | 0 ps or more | -1.9 ps at 1 endpoint (`hdr3_valid` into `u_partition3`) | `66a7512`, top-route-3 run 3 |
