@@ -163,8 +163,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The stacked action SRAMs are 85.08 um tall, so the gap north of the action column is 100.17 - 8.1 - 85.08 = 6.99 um, which is under the 7.6 um floor that the floorplan check applies to T0 and which the plan names as the limit of the north crossing. The check does not measure that gap.
      - minor
      - The plan counts the north crossing on the 6.99 um gap (about 520 usable tracks for some 230 signals). The floorplan check is to measure the action column's gaps too.
-     - The floorplan check does not yet measure the action column. The routed partition closes with no marker and no overflow (Partition route 2).
-     - open
+     - The floorplan check (``scripts/check_floorplan.tcl``, CI step ``partition_floorplan``) measures the action column: its south gap against the 7.6 to 8.6 um of T0, the spacing of its SRAMs against 1.08 um, and its north gap against the 145 M4 and 194 M2 tracks that the plan counts there (at least 6.984 um). It passes on the placed and final layouts of Partition route 2 (8.13 um south, 1.056 um between, 6.984 um north). Its bad case (``tests/cases/floorplan_action_north.sh``, CI step ``partition_floorplan_action_north``) moves the column one row north and fails with 6.714 um, 139 M4 and 186 M2 tracks (the halo check fails there too, because placed cells then lie inside the column's halo). The routed partition closes with no marker and no overflow (Partition route 2).
+     - closed
    * - DR-26
      - All scan ports lie on the north edge, so in the order along the edges the passing-stage chains that start or end in the south strip have long links of about 348 um, four in all rather than the one at the east turn.
      - minor

@@ -322,6 +322,8 @@ The transition SRAMs are 84 um tall in a 100.17 um core, which leaves gaps of 8.
 
 That is under half of the tracks. With the transition word moved 128 bits at a time it would be about 360 signals, more than two thirds, which is why the table port stages it.
 
+The floorplan check holds the south gap of the action column to the same 7.6 to 8.6 um as the gaps beside T0, and its north gap to the 145 M4 and 194 M2 tracks counted above, which need at least 6.984 um (194 x 0.036). On the placed layout of Partition route 2 the column has 8.13 um south of it, 1.056 um between its SRAMs and 6.984 um north of it, so the north gap holds exactly the tracks counted.
+
 The datapath flows from the window registers at the west edge through the extractors to the vector registers at the south edge. The cells fill about 35% of the datapath.
 
 Pins of a partition:

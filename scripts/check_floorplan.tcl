@@ -15,6 +15,8 @@ if {[string match *6_final* $def_file]} {
 set aspect_range {1.8 2.2}
 set channel_range {19.5 20.5}
 set gap_range {7.6 8.6}
+# Tracks of the north crossing, counted on the gap north of the action column
+set action_north_tracks {M4 145 M2 194}
 set datapath_width_min 100.0
 set allowed_layers {M2 M3 M4 M5}
 set chain_length_max 400
@@ -99,6 +101,25 @@ if {[llength $transitions] == 2 && [llength $actions] == 2} {
   set action_spacing [um [expr {max([$sram_box(action_0) yMin] - [$sram_box(action_1) yMax], [$sram_box(action_1) yMin] - [$sram_box(action_0) yMax])}]]
   check [expr {abs($action_spacing - $action_gap) < 0.05}] \
     [format "action SRAMs stacked %.3f um apart, planned %.3f um" $action_spacing $action_gap]
+  set column_south [expr {min([$sram_box(action_0) yMin], [$sram_box(action_1) yMin])}]
+  set column_north [expr {max([$sram_box(action_0) yMax], [$sram_box(action_1) yMax])}]
+  set action_south_gap [um [expr {$column_south - [$core yMin]}]]
+  check [within $action_south_gap $gap_range] \
+    [format "gap south of the action column %.3f um, allowed %s" $action_south_gap $gap_range]
+  set action_north_gap [expr {[$core yMax] - $column_north}]
+  set tracks_found {}
+  set tracks_wanted {}
+  set tracks_enough 1
+  dict for {layer wanted} $action_north_tracks {
+    set tracks [expr {max(0, $action_north_gap) / [[[[ord::get_db] getTech] findLayer $layer] getPitchY]}]
+    lappend tracks_found "$tracks $layer"
+    lappend tracks_wanted "$wanted $layer"
+    if {$tracks < $wanted} {
+      set tracks_enough 0
+    }
+  }
+  check $tracks_enough [format "gap north of the action column %.3f um, %s tracks, at least %s" \
+    [um $action_north_gap] [join $tracks_found " and "] [join $tracks_wanted " and "]]
   set column_west [expr {min([$sram_box(action_0) xMin], [$sram_box(action_1) xMin])}]
   set datapath [um [expr {$column_west - [$core xMin]}]]
   check [expr {$datapath >= $datapath_width_min}] [format "datapath %.1f um wide, at least %.1f" $datapath $datapath_width_min]

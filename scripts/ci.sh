@@ -46,6 +46,12 @@ bad_input() {
   grep -q -E "$pattern" <<<"$output"
 }
 
+# The placed partition with its action column one row north
+floorplan_action_north() {
+  tests/cases/floorplan_action_north.sh build/prs_partition/3_place.def build/prs_partition/cases/action_north.def &&
+    make check-floorplan LEVEL=prs_partition CHECK_STAGE=cases/action_north
+}
+
 signoff_early() {
   local config=$1 input=$2 out=$3
   [[ -f $input ]] || { echo "missing $input"; return 1; }
@@ -79,6 +85,7 @@ step ready_drop_late_ready bad_input 'vector changed while vec_ready was low|rep
 step partition_place make place LEVEL=prs_partition THREADS="${THREADS:-8}"
 step partition_equiv make equiv-place LEVEL=prs_partition
 step partition_floorplan make check-floorplan LEVEL=prs_partition
+step partition_floorplan_action_north bad_input 'FAIL gap north of the action column' floorplan_action_north
 step partition_scan_shift make scan-shift LEVEL=prs_partition
 step partition_targets make check-targets LEVEL=prs_partition
 step partition_early signoff_early signoff/prs_partition.toml build/prs_partition/3_place.def "$logs/early_partition"
