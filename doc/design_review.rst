@@ -169,6 +169,6 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - All scan ports lie on the north edge, so in the order along the edges the passing-stage chains that start or end in the south strip have long links of about 348 um, four in all rather than the one at the east turn.
      - minor
      - Every link that leaves a held bus wire gets a buffer beside its driving flop, and the link behind it is left to repair, so a long link costs a buffered wire and not a slew fault. The plan's text counts the links as they are.
-     - Slew at sign-off on Top routing 3 (no scan input or scan output over the limit) and the scan shift simulation through every chain of both levels on the final netlists (``make scan-shift``). The plan's text still counts one long link.
-     - open
+     - Slew at sign-off on Top routing 3, run 4 (the electrical check passes, so no scan input or scan output is over the limit), and the scan shift simulation through every chain of both levels on the final netlists (``make scan-shift``, 164 of 164 chains of the cluster on run 3). The plan's text counts the four links that cross the die as they were measured on the final layout of run 4 (604, 453, 434 and 368 um, each with 5 to 11 buffers).
+     - closed
 

@@ -209,7 +209,15 @@ The design has full scan with chains of at most 400 flops, each chain in one clo
 
 Note that the top's core chains are 95% full. If the first synthesis gives the top more than 6,800 core flops, ``TOP_CORE_SCAN_CHAINS`` must grow, and with it the cluster's scan port width.
 
-The flops of the ``bus_clk`` chains line the south and north strips. Their chains are ordered west to east along the south edge and back east to west along the north edge, so only the chain that turns at the east end has a long link. A scan input that hangs on a held passing-bus wire adds a stub the length of the link, which repair cannot reach (0.544 ns of slew at a passing-stage scan input in Top routing 2). Each such input gets a buffer beside its driving flop, and repair buffers the link behind it. The new top has 543 of them, to be confirmed by the release run.
+The flops of the ``bus_clk`` chains line the south and north strips. They are ordered west to east along the south edge and back east to west along the north edge, and the order is cut into three chains of 362 and 363 flops. Every scan port is on the north edge, and those of these three chains stand 214 to 235 um from its west end, so a chain that starts or ends in the south strip crosses the die to reach its port. On the final layout of Top routing 3 (run 4), four links cross the die, each 367 to 370 um high. Their lengths are Manhattan distances between pin and cell centres:
+
+- the scan input and scan output links of the chain that lies in the south strip, 604 and 453 um
+- the scan input link of the chain that turns at the east end, 434 um
+- that chain's turn at the east end, 368 um
+
+Each of the four carries 5 to 11 buffers on that layout. The chain in the north strip has no such link, and its port links along the edge are 65 and 214 um. Every link from one flop to the next, other than the turn, is under 20 um.
+
+A scan input that hangs on a held passing-bus wire adds a stub the length of the link, which repair cannot reach (0.544 ns of slew at a passing-stage scan input in Top routing 2). Each such input gets a buffer beside its driving flop, and repair buffers the link behind it. The new top has 543 of them, to be confirmed by the release run.
 
 Each register bank is clocked through ``prs_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R``. Its test enable is tied to ``test_mode``, so every gate is open through shift and capture. The flops have no asynchronous reset. The only exceptions are the four flops of the two reset synchronizers, which are also the only flops outside the chains. In test mode the synchronizers are bypassed and the tester drives the resets directly.
 
