@@ -299,10 +299,10 @@ proc scan_sinks {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend pending [list $output [expr {$inverted ^ [string match INV* $master]}]]
+          lappend pending [list $output [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
         }
       }
     }
