@@ -13,31 +13,45 @@ set ::clock_tree_built 1
 apply_constraints
 read_spef [file join $build_dir 6_final.spef]
 
-# Arrivals count from the clock port, past the driving cell that the constraints give it.
-# Each is the middle of the early and the late arrival, as flat timing counts the mean.
+# Arrivals count from the clock port. Each is the middle of the early and the late arrival,
+# as flat timing counts the mean.
 proc arrival {object} {
   expr {([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2.0}
 }
-set port_arrival [arrival [get_ports core_clk]]
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} continue
-  if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-  if {![string is double -strict [get_property $pin arrival_min_rise]]
-      || ![string is double -strict [get_property $pin arrival_max_rise]]} {
-    error "no clock arrival at [get_full_name $pin]"
+proc register_arrivals {} {
+  set port_arrival [arrival [get_ports core_clk]]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} continue
+    if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    if {![string is double -strict [get_property $pin arrival_min_rise]]
+        || ![string is double -strict [get_property $pin arrival_max_rise]]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {[arrival $pin] - $port_arrival}]
   }
-  lappend arrivals [expr {[arrival $pin] - $port_arrival}]
+  if {![llength $arrivals]} {
+    error "no clocked register pins"
+  }
+  return $arrivals
 }
-if {![llength $arrivals]} {
-  error "no clocked register pins"
-}
-set count [llength $arrivals]
-set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / $count}]
+
+# DRIVERS
+# The top drives each partition's clock pin from a buffer of its own tree, and the slew of
+# that buffer moves the whole tree inside: behind the constraints' BUFx2 the mean read 9 ps
+# later than flat timing found it. Each cell that the top's tree may put there gets a row.
+set drivers {BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set file [open $::env(OUTPUT) w]
-puts $file "corner\tregisters\tearliest_ps\tmean_ps\tlatest_ps"
-puts $file [format "%s\t%d\t%.1f\t%.1f\t%.1f" $corner $count \
-  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+puts $file "corner\tdriver\tregisters\tearliest_ps\tmean_ps\tlatest_ps"
+foreach driver $drivers {
+  set_driving_cell -lib_cell $driver -pin Y [get_ports core_clk]
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / $count}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts $file [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $corner $driver $count $earliest $mean $latest]
+  puts [format "Register clock arrival at %s behind %s: %d registers, earliest %.1f, mean %.1f, latest %.1f ps" \
+    $corner $driver $count $earliest $mean $latest]
+}
 close $file
-puts [format "Register clock arrival at %s: %d registers, earliest %.1f, mean %.1f, latest %.1f ps" \
-  $corner $count [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]

@@ -25,6 +25,26 @@ foreach layer {M5 M6 M7} {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
+# PARTITION ROWS
+# The sign-off's drop analysis draws each partition's whole current at one node on its middle
+# row, so that current ran along the partitions' own 0.12 um M5 pin straps to the row and
+# half the top's drop lay there. Two M6 pairs, VSS and VDD interleaved, cross every partition
+# row at its middle and feed the pins there.
+set rows [partition_rows]
+set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+foreach first $rows second [lrange $rows 1 end] {
+  if {$second ne "" && abs($second - $first - $row_pitch) > 0.001} {
+    error "partition rows at $rows are not evenly spaced"
+  }
+}
+lassign [strap_set M6] width spacing
+set core_edge [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach pair $row_strap_starts {
+  set offset [expr {[lindex $rows 0] + $pair * ($width + $spacing) - $core_edge}]
+  add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $row_pitch \
+    -offset $offset -number_of_straps [llength $rows] -starts_with GROUND
+}
+
 # The M9 (M8) pair of a bump column (row) straddles the bump, VDD to the west (south)
 lassign [lindex [bump_sites $die_width $die_height] 0] net first_x first_y
 lassign $bump_straps width spacing pitch

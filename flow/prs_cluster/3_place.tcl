@@ -153,6 +153,7 @@ proc join_region {inst x y} {
 estimate_parasitics -placement
 buffer_ports
 set port_buffers {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
@@ -166,6 +167,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lappend port_buffers $inst
+  if {!([regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] && $chain >= $scan_first_port)} {
+    lappend port_nets [$net getName]
+  }
   set pin [$bterm getBBox]
   join_region $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
 }
@@ -319,6 +323,11 @@ foreach inst $held {
   $inst setPlacementStatus FIRM
 }
 set_dont_touch [get_nets [lsort -unique $held_nets]]
+
+# The wire from each port to its buffer is held too, but for the top's own scan inputs, which
+# stitching buffers again. Repair at the route stage had hung a gate of the configuration
+# unit straight on cfg_out_ready, which sign-off refuses.
+set_dont_touch [get_nets $port_nets]
 
 # GLOBAL PLACEMENT
 # The scan enable gets its tree once the flops are placed. Until then its net is kept from

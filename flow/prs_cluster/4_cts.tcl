@@ -6,20 +6,32 @@ source [file join [file dirname [info script]] .. scan stitch.tcl]
 # The tree builder takes a partition's insertion delay from its view, which gives the latest
 # register. Flat timing counts port budgets from the mean of all registers, so the tree is
 # built with copies of the views whose clock tree paths are shortened to the mean that the
-# partition reports. Only the tree builder reads them.
-proc partition_latency {corner} {
+# partition reports. Only the tree builder reads them. The report gives the mean behind each
+# buffer that may drive the partition's pin, and the copies take the middle of those.
+proc partition_latency {corner {driver ""}} {
   set file [file join [file dirname $::partition_lef] prs_partition_latency_$corner.tsv]
   set channel [open $file]
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
-  if {[llength $lines] != 2 || [lindex [split [lindex $lines 0] "\t"] 3] ne "mean_ps"} {
+  if {[llength $lines] < 2 || [lindex [split [lindex $lines 0] "\t"] 4] ne "mean_ps"} {
     error "unreadable partition latency report $file"
   }
-  lassign [split [lindex $lines 1] "\t"] file_corner registers earliest mean latest
-  if {$file_corner ne $corner} {
-    error "$file is for corner $file_corner, not $corner"
+  set means [dict create]
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line "\t"] file_corner cell registers earliest mean latest
+    if {$file_corner ne $corner || ![string is double -strict $mean]} {
+      error "$file: unreadable line for corner $corner: $line"
+    }
+    dict set means $cell $mean
   }
-  return $mean
+  if {$driver eq ""} {
+    set values [lsort -real [dict values $means]]
+    return [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+  }
+  if {![dict exists $means $driver]} {
+    error "$file gives no mean behind $driver"
+  }
+  dict get $means $driver
 }
 
 # The shift is the view's latest path at its smallest input slew less the mean.
@@ -198,8 +210,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 detailed_placement
 
 # TIMING AFTER THE TREE
-# Port budgets follow the mean register arrival, which exists only now.
+# Port budgets follow the mean register arrival, which exists only now. The constraints pick
+# the register nearest the mean as they are read, from the parasitics at hand, and a load
+# that they set is timed right only once the parasitics are estimated again.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_corners "Clock tree built"
@@ -209,7 +224,8 @@ report_clock_latency -include_internal_latency -digits 1
 # PARTITION CLOCK PINS
 # The tree clocks the top's own registers about 20 ps after the mean that it aims the
 # partitions at. Each partition's pin gets delay buffers until its registers' mean arrival,
-# from the partition's report, lies within the tolerance of the top's own mean.
+# from the partition's report for the cell that drives the pin, lies within the tolerance of
+# its target after the top's own mean.
 # Flat timing counts the middle of the early and the late arrival. With both corners loaded
 # the early one is the fast corner's, so the slow corner's late arrival is taken back to
 # the middle through the constraints' late derate, which covers the whole clock path.
@@ -227,24 +243,34 @@ proc top_register_mean {} {
   }
   expr {$sum / $count}
 }
-set partition_mean [partition_latency $setup_corner]
 set top_mean [top_register_mean]
+proc pin_driver {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm core_clk]
+  foreach iterm [[$net getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  error "no cell drives the clock pin of $name"
+}
 proc mean_offset {name} {
-  expr {[mid_arrival [get_pins $name/core_clk]] + $::partition_mean - $::top_mean}
+  set partition_mean [partition_latency $::setup_corner [pin_driver $name]]
+  expr {[mid_arrival [get_pins $name/core_clk]] + $partition_mean - $::top_mean}
 }
 
-# A buffer stays only where it brings the partition closer to the top's mean.
+# A buffer stays only where it brings the partition closer to its target.
 foreach name [dict keys $partition_places] {
   set added 0
-  while {$added < $partition_delay_limit && [mean_offset $name] < -$partition_mean_tolerance} {
-    set before [mean_offset $name]
+  while {$added < $partition_delay_limit
+         && [mean_offset $name] < $partition_mean_target - $partition_mean_tolerance} {
+    set before [expr {[mean_offset $name] - $partition_mean_target}]
     set iterm [[$block findInst $name] findITerm core_clk]
     set box [$iterm getBBox]
     set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/core_clk] \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
     estimate_parasitics -placement
-    if {abs([mean_offset $name]) < abs($before)} {
+    if {abs([mean_offset $name] - $partition_mean_target) < abs($before)} {
       incr added
       continue
     }
@@ -334,7 +360,11 @@ detailed_placement
 
 # REPAIR
 set cells_before [count_cells]
+# With the scan enable held at 0, the timer gives its tree the slews of a constant net (184
+# ps where the free net reads 399), so the limits are repaired with it free.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair keeps the port buffers as they are. Those on paths that still miss take the
@@ -395,6 +425,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 # against a budget of zero from the mean register clock. The shift constraints replace the
 # functional ones for a last hold repair, and later stages read the functional ones again.
 set_mode shift
+estimate_parasitics -placement
 read_sdc [file join constraints $level.shift.sdc]
 estimate_parasitics -placement
 set cells_before [count_cells]

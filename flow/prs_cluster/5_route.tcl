@@ -3,7 +3,13 @@ source [file join [file dirname [info script]] settings.tcl]
 # DESIGN
 open_top_corners 4_cts
 set ::clock_tree_built 1
+# The constraints pick the register nearest the mean clock arrival as they are read, so the
+# tree's wires are estimated first.
+source $wire_rc_tcl
+set_wire_estimates
+estimate_parasitics -placement
 apply_top_constraints 1
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -3,8 +3,15 @@ source [file join [file dirname [info script]] settings.tcl]
 # DESIGN
 open_top_corners 5_route
 set ::clock_tree_built 1
-apply_top_constraints 1
 set block [ord::get_db_block]
+
+# The constraints pick the register nearest the mean clock arrival as they are read. Read
+# before the parasitics, they took one clocked 44 ps ahead of the mean, and the repair passed
+# vec_ready paths that sign-off found 41 ps short.
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner [file join $build_dir 5_route.spef]
+}
+apply_top_constraints 1
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner [file join $build_dir 5_route.spef]
 }
@@ -90,6 +97,9 @@ report_corners "Detailed route, extracted"
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
+# The scan enable is free from here to the fill, because the timer reads the slews of its
+# held tree as those of a constant net, and sign-off found 23 of its pins over the limit.
+unset_case_analysis [get_ports $scan_enable_port]
 with_output_to_variable violations {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -143,10 +153,10 @@ if {$eco_needed && [llength [info commands routed_repair]]} {
   puts "ECO: [llength $opened] held nets opened to repair"
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
   repair_timing -setup
   unset_case_analysis [get_ports $scan_enable_port]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  set_case_analysis 0 [get_ports $scan_enable_port]
   detailed_placement
 
   set touched {}
@@ -210,6 +220,54 @@ foreach pin [get_pins -hierarchical -filter "direction == input"] {
   lappend swapped [$inst getName]
 }
 puts "Slew margin: [llength $swapped] drivers of nets within 2% of the slew limit moved to SLVT: $swapped"
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# SETUP MARGIN BY THRESHOLD
+# The repair's rounds stop a few picoseconds over met, where sign-off's extraction read the
+# same layout up to 5 ps worse. Cells on paths within the margin take the SLVT cell of the
+# same size, as above. Hold buffers and clock gates keep theirs, and a swap that breaks hold
+# is taken back.
+set setup_swap_margin 12
+set setup_swapped {}
+foreach path [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $setup_swap_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match hold* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL" || [dict exists $setup_swapped [$inst getName]]} continue
+    dict set setup_swapped [$inst getName] [list $master [$inst isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $inst swapMaster $faster
+  }
+}
+set restored 0
+foreach path [find_timing_paths -path_delay min -scenes $hold_corner -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $setup_swapped $name]} continue
+    lassign [dict get $setup_swapped $name] master held
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+    dict unset setup_swapped $name
+    incr restored
+  }
+}
+dict for {name entry} $setup_swapped {
+  [$block findInst $name] setDoNotTouch [lindex $entry 1]
+}
+puts "Setup margin: [dict size $setup_swapped] cells on paths within $setup_swap_margin ps moved to SLVT,\
+  $restored taken back for hold"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # FILL
 # Decaps take the wider gaps and fillers the rest, so every row is filled.

@@ -145,14 +145,34 @@ set north_layer M5
 set rail_width 0.018
 
 # Strap sets as width, spacing between the VDD and VSS strap, pitch and offset of the first
-# VDD strap's centre, in um. Over a partition a set blocks 12 of 135 M6 tracks a pitch and
-# 20 of 225 M7 tracks (both 9%), which leaves the windows, vectors and passing bus their
-# room. M7 centres a pair on the vertical channel. M8 and M9 follow the bumps, in the bump
-# script.
+# VDD strap's centre from the core's edge, in um. Over a partition a set blocks 12 of 135 M6
+# tracks a pitch and 20 of 225 M7 tracks (both 9%), which leaves the windows, vectors and
+# passing bus their room. M7 centres a pair on the vertical channel. M6 starts as near the
+# core's south edge as leaves the partitions' middle rows clear for the row straps below
+# (with the first pair 8 um up, the pass stages in the south-east corner dropped 3.6 mV
+# more). M8 and M9 follow the bumps, in the bump script.
 set straps {
   M5 {0.12 0.072 5.4 1.5}
-  M6 {0.288 0.096 8.64 2.7}
+  M6 {0.288 0.096 8.64 rows}
   M7 {0.544 0.544 14.4 channel}
+}
+
+# M6 pairs on each partition's middle row: the first strap of each pair, in strap pitches
+# from the row, and their clearance to the other M6 straps (um)
+set row_strap_starts {-1.5 0.75}
+set row_strap_clearance 0.5
+
+# Middle rows of the partitions, in die coordinates, from the centre of each one's VDD pins
+proc partition_rows {} {
+  set rows {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "prs_partition"} {
+      set pins [[$inst findITerm VDD] getBBox]
+      lappend rows [expr {([$pins yMin] + [$pins yMax]) / 2}]
+    }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  lmap row [lsort -integer -unique $rows] { expr {$row / double($dbu)} }
 }
 
 proc strap_set {layer} {
@@ -170,6 +190,30 @@ proc strap_set {layer} {
     set dbu [$::block getDbUnitsPerMicron]
     set centre [expr {([tcl::mathfunc::min {*}$west_right] + [tcl::mathfunc::max {*}$east_left]) / 2.0 / $dbu}]
     set offset [expr {fmod($centre - ($width + $spacing) / 2.0, $pitch)}]
+  } elseif {$offset eq "rows"} {
+    set step [expr {$width + $spacing}]
+    set below [expr {[tcl::mathfunc::min {*}$::row_strap_starts] * $step - $width / 2}]
+    set above [expr {[tcl::mathfunc::max {*}$::row_strap_starts] * $step + $step + $width / 2}]
+    set core_edge [expr {[[$::block getCoreArea] yMin] / double([$::block getDbUnitsPerMicron])}]
+    set low [expr {$width / 2 + $step + $::row_strap_clearance}]
+    set high [expr {$pitch - $width / 2 - $::row_strap_clearance - ($above - $below)}]
+    set found ""
+    for {set candidate 0.0} {$candidate < $pitch && $found eq ""} {set candidate [expr {$candidate + 0.048}]} {
+      set clear 1
+      foreach row [partition_rows] {
+        set place [expr {fmod($row + $below - $core_edge - $candidate + 2 * $pitch, $pitch)}]
+        if {$place < $low || $place > $high} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set found $candidate
+      }
+    }
+    if {$found eq ""} {
+      error "no M6 offset leaves the partition rows [partition_rows] clear"
+    }
+    set offset $found
   }
   return [list $width $spacing $pitch $offset]
 }
@@ -196,6 +240,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
 set clock_delay_buffer BUFx4f_ASAP7_75t_SL ;# about 15 ps at SS before a partition pin
 set partition_mean_tolerance 5.0
+# The partitions' registers are aimed this far after the top's own at the tree stage, because
+# once routed and extracted the top's registers came out 3.0 to 15.1 ps later against the
+# partitions' than the tree stage's estimate had them (10.3 on average, Top routing 4, run 3).
+set partition_mean_target 10.0
 set partition_delay_limit 4
 set late_derate 1.05
 
