@@ -16,6 +16,17 @@ foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner [file join $build_dir 5_route.spef]
 }
 
+# VECTOR PORT HOLD
+# Flat timing counts the vector port's budgets from a register near the mean of all
+# registers, which at FF is clocked 12 ps after the top's own reference and shares less of
+# the tree with the merge's output registers, so it also takes off 18 ps less pessimism.
+# vec_data[127] kept 23.3 ps of hold in the top's timing and missed by 7.4 ps flat, with 347
+# more like it (Top routing 4, run 5). The repair below holds the vector outputs to a budget
+# 40 ps stricter than the constraints' own. Their setup is not at stake, since they leave
+# 500 ps to the outside.
+set vector_hold_margin 40
+set_output_delay {*}$::core -min [expr {-$vector_hold_margin}] [get_ports {vec_data vec_port vec_status vec_valid}]
+
 proc report_corners {title} {
   puts $title
   report_worst_slack -max -digits 1
