@@ -25,7 +25,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. The top is being derived again with an east strip of 30 um instead of 24.
+     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. With the east strip at 30 um, Top routing 3 ends 1 to 5 tracks over, and Top routing 4 none in runs 2 and 3 and one track in runs 4 to 7 (``runs/top-route-4.rst``).
      - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
@@ -109,13 +109,13 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The top alone drops 2.55% on VDD and 2.57% on VSS at the virus power (Top routing 2), over its 2.1% share. A denser M8 and M9 mesh would not help, because the bump script already lays 1.6 um straps on a 6.25 um pitch. On that layout the worst point of both rails is the centre of ``u_partition4``, 14 um from a VSS bump and 40 um from the nearest VDD bumps, so the loss lies below M8 or in the way the partition's current enters the analysis.
      - major
      - No metal is added before the top's drop has been broken down by layer and by the points where each partition's current enters. If a partition's whole current enters at one point, the figure measures that point load and not the grid, and the miss is listed as a fault of the analysis with what was seen, the flat analysis standing in once it agrees with the sign-off (DR-19). Otherwise the M6 and M7 straps over the partitions are set by trial at the grid stage.
-     - ``runs/top-ir-1.rst``: each partition's whole current is drawn at one node and tied along the partition's middle row to its 0.12 um M5 pin straps, which carry 8.56 of the worst 16.04 mV, while M6 to M9 carry about 5.5 mV. The row is kept as a fault of the analysis in ``signoff/pending``, and the reconciled flat analysis stands in (DR-19). No metal was added. On Top routing 3 the top reads 2.18% and 2.21%.
+     - ``runs/top-ir-1.rst``: each partition's whole current is drawn at one node and tied along the partition's middle row to its 0.12 um M5 pin straps, which carry 8.56 of the worst 16.04 mV, while M6 to M9 carry about 5.5 mV. On Top routing 3 the top read 2.18% and 2.21%, kept then as a fault of the analysis. Top routing 4 feeds each partition row's middle, where the analysis draws the current, with two M6 pairs, and the sign-off reads 1.66% and 1.78% (``runs/top-route-4.rst``); the row is gone from the pending list.
      - closed
    * - DR-17
      - The top's tree took each partition clock pin's insertion delay from the partition view, which gives the latest register. With 35 ps of skew inside a partition its mean register arrives some 17 ps earlier, and flat timing counts port budgets from the mean of all registers, mostly the partitions'. The top's registers therefore launch late, and ``hdrN_ready`` and ``cfg_out_data`` miss flat by 42.3 ps at SS (Top routing 2). Balancing the top to the latest register again repeats the miss.
      - major
      - The top balances each partition pin to the partition's mean register arrival. The partition reports its register arrivals at its finish, at SS and FF, and the tree builder reads copies of the partition views shortened to that mean. The flat skew script reports the top's mean against the flat mean and fails beyond 5 ps. It reads +32.0 ps on the layouts of Top routing 2.
-     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lies +16.1 ps from the flat mean at SS (+32.0 before), and the west partitions' ready outputs miss by up to 19.1 ps (42.3 before). The partition's own report puts its mean about 9 ps later than flat timing finds it.
+     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lay +16.1 ps from the flat mean at SS (+32.0 before), and the partition's own report put its mean about 9 ps later than flat timing found it. On Top routing 4, run 7, with the partition's mean reported behind the pin's actual driver and the pins aimed 10 ps after the top: -0.2 ps at SS and -10.8 ps at FF, because the top's tree speeds up more at FF than the partitions'; flat timing of the functional mode meets at SS and FF. Open at FF.
      - open
    * - DR-18
      - One output gate and one skid gate clocked the whole vector, each at the root of a 300 ps subtree along the east strip, and ``vec_ready`` missed their enables by 44 ps at sign-off (Top routing 2). Registering ``vec_ready`` breaks the port instead. The merge learns of a transfer a cycle late, so it offers the taken vector again, or drops ``vec_valid`` for a cycle after each transfer (500 Mpps against 893), or selects all 776 output bits from the ready register across the strip within the same budget that already missed.
@@ -139,14 +139,14 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - A context-window region of 640 um2 holds one window's 512 scan flops (184 um2) and its byte multiplexers, so it is at least 29% full against an even 33% before, while the row mean falls to 0.91 of the old figure over the larger core. Worked through from the old 3.09, the region's bins still read about 3.0 times the mean, not the 1.5 times the plan gave.
      - critical
      - The regions are sized from power per cell area, not from power alone: about 1,260 um2 a window for 1.5 times the mean, with the density inside the region held down. Until then the plan's 1.5 times is an intent, and the figure that counts is the flat hot-spot check.
-     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.66 in the top's vertical channel (``runs/hot-spots-2.rst``).
+     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.66 in the top's vertical channel (``runs/hot-spots-2.rst``). Regions of 1,260 um2 with their drivers joined to them, laid out on a trial copy of the partition, left 2 partition bins over (worst 2.24) and 4 in all; not adopted (``runs/hot-spots-3.rst``).
      - open
    * - DR-22
      - On the new die the top alone still drops more than its 2.1% share: scaled from 2.55% and 2.57% on 63 bumps to 72 bumps it reads about 2.23% to 2.29%, and the sum with the partition's 0.16% exceeds 2.4%.
      - major
      - The drop of the top alone is first broken down by layer and entry point (DR-16). Where the figure measures the analysis and not the grid, the reconciled flat analysis is the requirement's figure.
-     - ``runs/top-ir-1.rst`` (53% of the top's worst drop lies in the partition's own M5 pin straps to the one row where the whole partition current is drawn); the top's sign-off drop on Top routing 3; the flat drop at 1.25 times the virus power (``make flat-ir``).
-     - open
+     - ``runs/top-ir-1.rst`` (53% of the top's worst drop lay in the partition's own M5 pin straps to the one row where the whole partition current is drawn); the top's sign-off drop on Top routing 4, run 7, with M6 pairs on the partitions' middle rows: 1.66% VDD and 1.78% VSS, which with the partition's 0.16% stays under 2.4% (``runs/top-route-4.rst``); the flat drop at 1.25 times the virus power (``make flat-ir``).
+     - closed
    * - DR-23
      - With one gate a slice, ``vec_ready``'s slack still depends on where its pin and loads stand: with the pin at one end of the 370 um east strip, the farthest of the 16 gate enables is about 31 ps late.
      - major
@@ -157,8 +157,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The port budgets were not derived again for the new outline. The ready's way back to the east column is now 6 + 200.66 + 12 = 218.66 um, about 154 ps, which with 400 ps inside the partition reaches 554 ps against 550. The plan's sum for ``vec_ready`` (100 + 200 + 150 ps) is 450 ps, not 350, and 507 ps at the farthest pin.
      - minor
      - The budgets stay as the specification sets them. The plan's sums are corrected, and the ready paths are closed by where the gates and the reset synchronizer stand.
-     - Flat timing at SS of ``hdrN_ready`` on Top routing 3 (``make flat-timing``).
-     - open
+     - Flat timing at SS of ``hdrN_ready`` (``make flat-timing``): missed by up to 19.1 ps on Top routing 3, met on Top routing 4, run 7.
+     - closed
    * - DR-25
      - The stacked action SRAMs are 85.08 um tall, so the gap north of the action column is 100.17 - 8.1 - 85.08 = 6.99 um, which is under the 7.6 um floor that the floorplan check applies to T0 and which the plan names as the limit of the north crossing. The check does not measure that gap.
      - minor

@@ -250,9 +250,11 @@ Core skew must stay within 100 ps over the top's and the partitions' registers t
 - 30 ps among the six partition clock pins. The top's tree drives them with equal latency.
 - The top's registers must fall within the same 100 ps window, about the mean arrival of all registers.
 
-The top's tree balances each partition's clock pin to the partition's mean register arrival, not to its latest register. Flat timing counts the port budgets from the mean arrival of all registers, and most of them are the partitions', so the top's own registers must sit at that mean. A partition view gives its latest register as the insertion delay, and a tree balanced to that clocks the top's registers late against the flat mean. Each partition therefore reports the clock arrival of its registers at its finish, at SS and FF, and the top's tree builder reads copies of the partition views whose clock tree paths are shortened to that mean. Only the tree builder reads the copies.
+The top's tree balances each partition's clock pin to the partition's mean register arrival, not to its latest register. Flat timing counts the port budgets from the mean arrival of all registers, and most of them are the partitions', so the top's own registers must sit at that mean. A partition view gives its latest register as the insertion delay, and a tree balanced to that clocks the top's registers late against the flat mean. Each partition therefore reports the clock arrival of its registers at its finish, at SS and FF, behind each buffer that the top may put before its clock pin (the slew of that buffer moves the whole tree inside by up to 7 ps), and the top's tree builder reads copies of the partition views whose clock tree paths are shortened to that mean. Only the tree builder reads the copies. After the tree, delay cells go before each partition pin until the partition's mean, for the pin's actual driver, lies 10 ps after the top's own, because after routing the top's registers came out about 10 ps later against the partitions than the tree stage estimated.
 
-The flat skew check also reports the top's mean arrival against the flat mean, and fails beyond 5 ps either way. On the layouts of Top routing 2, whose tree balanced to the latest register, it reads +32.0 ps.
+The top's tree speeds up about 1.5% more from SS to FF than the partitions' do, so a balance at SS leaves the top's registers about 11 ps ahead of the flat mean at FF (Top routing 4). The vector outputs, whose hold at FF suffers from that, are repaired against a hold budget 40 ps stricter than the constraints'.
+
+The flat skew check also reports the top's mean arrival against the flat mean, and fails beyond 5 ps either way. On the layouts of Top routing 2, whose tree balanced to the latest register, it reads +32.0 ps, and on Top routing 4 -0.2 ps at SS and -10.8 ps at FF.
 
 The SRAM clock pins hang on the register tree that drives their inputs, not on a separate macro tree, to keep the hold repair at the SRAM pins small.
 
@@ -648,7 +650,9 @@ The specification allows 3% of static drop on each rail at 1.25 times the power 
      - 2.1%
      - the longer paths from the bumps, M9 to M6, down to the partitions' pins
 
-Each level signs off at its share, at the virus power. The first split, 0.6% and 1.8%, left the partition well under its share and the top over it. The top alone read 2.55% on VDD and 2.57% on VSS in Top routing 2, still above 2.1%, and that drop is being analysed by layer and by the points where each partition's current enters the top's analysis.
+Each level signs off at its share, at the virus power. The first split, 0.6% and 1.8%, left the partition well under its share and the top over it. The top alone read 2.55% on VDD and 2.57% on VSS in Top routing 2, still above 2.1%. Broken down by layer (Top IR 1), half of it lay in the partitions' own 0.12 um M5 pin straps, because the sign-off's analysis draws each partition's whole current at one node on the partition's middle row and ties it to the pin straps there.
+
+The top's grid therefore feeds each partition row's middle directly. Two M6 pairs, VSS and VDD interleaved, 0.288 um wide and 0.096 um apart, with the second pair one spacing further up, cross every partition row with its centre on the middle of the partitions' pins. They take about 21 of the 1,573 M6 tracks of a row, which with the regular pairs (12 tracks on each 8.64 um pitch, about 140 in a row) comes to about 161, just over the tenth allowed above. Global routing of the top still ended with 0 or 1 track over. The regular M6 pairs start at the core's south edge, at the smallest offset that leaves each row's pairs 0.5 um clear, so the pass stages in the die's corners keep a pair beside them. In the sign-off's analysis the top then drops 1.66% on VDD and 1.78% on VSS (Top routing 4).
 
 The figure for the requirement is a flat analysis of the whole cluster at 1.25 times the virus power, with 5 mW for each 256x128 SRAM and 3 mW for each 256x64. The SRAMs add 2 x 5 + 2 x 3 = 16 mW a partition and 96 mW a cluster. Power is taken at the slow corner, from the ``+test=virus`` run. Because the SRAM figures are stated rather than extracted, the drop and the hot-spot map are estimates. The flat figure counts for the requirement only once the flat analysis, loaded as the top's sign-off loads it, gives the top's sign-off figure on the same layout within 10%.
 
