@@ -292,3 +292,102 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 166,330 die, no slew pin over
      - ``top-route-3.rst``
+   * - top-route-4, run 1
+     - working tree before ``9df5c23``
+     - prs_cluster
+     - sign-off, slack, electrical, power and drop
+     - +6.0
+     - 0
+     - +9.5
+     - 1 track (global route)
+     - 0
+     - 23 slew pins over, 1 port unbuffered; drop 1.66% VDD, 2.02% VSS
+     - ``top-route-4.rst``
+   * - top-route-4, run 2
+     - working tree before ``9df5c23``
+     - prs_cluster
+     - sign-off, slack, electrical, power and drop
+     - -40.8
+     - -506.3
+     - +4.6 (flow)
+     - 0
+     - 0
+     - electrical passes; drop 1.66% VDD, 1.78% VSS
+     - ``top-route-4.rst``
+   * - top-route-4, run 3
+     - working tree before ``9df5c23``
+     - prs_cluster
+     - sign-off, slack and electrical
+     - -8.4
+     - -11.8
+     - +6.3 (flow)
+     - 0
+     - 0
+     - electrical passes
+     - ``top-route-4.rst``
+   * - top-route-4, run 4
+     - working tree before ``9df5c23``
+     - prs_cluster
+     - sign-off, slack and electrical
+     - -1.8
+     - -3.1
+     - +7.3 (flow)
+     - 1 track (global route)
+     - 0
+     - flat FF hold -7.4 ps at 348 vector outputs
+     - ``top-route-4.rst``
+   * - top-route-4, run 5
+     - ``9df5c23``
+     - prs_cluster
+     - sign-off, slack and electrical
+     - -1.8
+     - -3.1
+     - +5.6 (flow)
+     - 1 track (global route)
+     - 0
+     - 29 cells moved to SLVT
+     - ``top-route-4.rst``
+   * - top-route-4, run 6
+     - working tree after ``9df5c23``
+     - prs_cluster
+     - finish
+     - +3.2 (flow)
+     - -
+     - +5.6 (flow)
+     - 1 track (global route)
+     - 0
+     - same figures as run 5; dropped
+     - ``top-route-4.rst``
+   * - top-route-4, run 7
+     - ``d52e944``
+     - prs_cluster
+     - sign-off, whole: FAIL on record, slack open, 28 pass
+     - -1.5
+     - -1.5
+     - +2.3
+     - 1 track (global route)
+     - 0
+     - 166,330 die, 9,517 top cells; drop 1.66% VDD, 1.78% VSS; record renewed in ``ede13e1``
+     - ``top-route-4.rst``; pictures ``prs_cluster-final.png``, ``prs_cluster-units.png``
+   * - hot-spots-3
+     - trial copy of the partition flow
+     - both, flat
+     - partition to finish, sign-off power, slack and electrical, hot-spot check
+     - +18.6 (partition)
+     - -
+     - +8.2 (partition)
+     - -
+     - -
+     - 4 bins over, worst 2.24 in a partition (layout D); not adopted
+     - ``hot-spots-3.rst``
+   * - hot-spots, top-route-4 run 7
+     - ``ede13e1``
+     - both, flat
+     - hot-spot check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14 bins over, worst 2.47 in the top's vertical channel, 2.35 in a partition
+     - ``top-route-4.rst``
