@@ -391,3 +391,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - -
      - 14 bins over, worst 2.47 in the top's vertical channel, 2.35 in a partition
      - ``top-route-4.rst``
+   * - flat-ir, top-route-4 run 7
+     - ``ede13e1``
+     - both, flat
+     - flat drop and its check against the top's sign-off model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.11% VDD, 2.15% VSS at 1.25 times the virus power; the top alone as the sign-off loads it 1.657% and 1.776% against its 1.6568% and 1.7757%
+     - pictures ``ir-VDD.png``, ``ir-VSS.png`` (``make ir-maps``)

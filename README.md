@@ -24,7 +24,7 @@ The figures come from the runs named in the last column. The top's are those of 
 | flat timing, both levels | met at SS and FF in both modes | func met at SS (+2.1 ps) and FF; shift met at SS; shift FF hold -3.6 ps at 3 scan inputs into two partitions | `d52e944`, `make flat-timing` |
 | core clock skew, flat | 100 ps | 79.2 ps at SS, 64.0 ps at FF | `d52e944`, `make flat-skew` |
 | top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -0.2 ps at SS, -10.8 ps at FF | `d52e944`, `make flat-skew` |
-| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.12% VDD, 2.15% VSS (estimate) | `d52e944`, `make flat-ir` |
+| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.11% VDD, 2.15% VSS (estimate) | `d52e944`, `make flat-ir` |
 | hot spots | no 20 x 20 um bin over twice the mean | 14 bins over, worst 2.47 (estimate) | `d52e944`, `make hot-spots` |
 | static drop, top alone | 2.1% (the limit's share) | 1.66% VDD, 1.78% VSS (estimate) | `d52e944`, top-route-4 run 7 |
 | static drop, partition alone | 0.3% (the limit's share) | 0.16% (estimate) | `8861e90`, partition-route-2 |
