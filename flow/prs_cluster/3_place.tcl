@@ -301,9 +301,9 @@ foreach {sync place} $reset_sync_places {
   if {[llength $insts] == 0} {
     error "no registers of reset synchronizer $sync"
   }
-  if {$place eq "channel"} {
+  if {[lindex $place 0] eq "channel"} {
     set x [expr {round($channel_x * $dbu)}]
-    set y $middle_y
+    set y [expr {[llength $place] > 1 ? round([lindex $place 1] * $dbu) : $middle_y}]
   } else {
     set pin [[$block findBTerm $place] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]

@@ -95,13 +95,17 @@ set partition_places {
 set merge_pattern {^u_vector_merge[./]}
 set config_pattern {^u_config_unit[./]}
 
-# Each reset synchronizer stands at a port's pin or in the middle of the vertical channel. The
-# core reset's second stage launches a one-cycle path to a gate at every handshake port and
-# partition pin, so it stands in the middle of the die. Under the core_rst_n pin it left
-# 520 um to the gate of hdr0_ready, and the ready ports missed by up to 43 ps. The bus
-# reset reaches both passing stages, at the south and north edges, from the middle of the
-# channel.
-set reset_sync_places {u_core_reset_sync channel u_bus_reset_sync channel}
+# Each reset synchronizer stands at a port's pin or in the vertical channel, at the die's
+# middle or at a given height (um). The core reset's second stage launches a one-cycle path
+# to a gate at every handshake port and partition pin, so it stands near the middle of the
+# die. Under the core_rst_n pin it left 520 um to the gate of hdr0_ready, and the ready
+# ports missed by up to 43 ps. Its bypass gate also passes core_rst_n straight to the header
+# ready ports on the west edge (550 ps port to port), so it stands at 234 um, midway
+# between hdr0_ready and hdr5_ready, where the way from the core_rst_n pin through the gate
+# to either end is the same. At the die's middle (184 um) hdr5_ready missed by 1.5 ps. The
+# bus reset reaches both passing stages, at the south and north edges, from the middle of
+# the channel.
+set reset_sync_places {u_core_reset_sync {channel 234.0} u_bus_reset_sync channel}
 
 # SCAN
 # The partitions' chains pass through on the first scan ports. The top's own chains follow,
