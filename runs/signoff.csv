@@ -4,7 +4,7 @@ prs_cluster,bench_cycles,3891
 prs_cluster,bench_port_mpps,200
 prs_cluster,bench_workload_end_ns,3891.8
 prs_cluster,bench_workload_start_ns,668.8
-prs_cluster,cell_area_um2,9517.15
+prs_cluster,cell_area_um2,9040.49
 prs_cluster,core_area_um2,166087
 prs_cluster,die_area_um2,166330
 prs_cluster,excepted_endpoints,804
