@@ -25,7 +25,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. With the east strip at 30 um, Top routing 3 ends 1 to 5 tracks over, and Top routing 4 none in runs 2 and 3 and one track in runs 4 to 7 (``runs/top-route-4.rst``).
+     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. With the east strip at 30 um, Top routing 3 ends 1 to 5 tracks over, and Top routing 4 none in runs 2 and 3, one track in runs 4 to 7 and five in run 8 (``runs/top-route-4.rst``).
      - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
@@ -115,7 +115,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The top's tree took each partition clock pin's insertion delay from the partition view, which gives the latest register. With 35 ps of skew inside a partition its mean register arrives some 17 ps earlier, and flat timing counts port budgets from the mean of all registers, mostly the partitions'. The top's registers therefore launch late, and ``hdrN_ready`` and ``cfg_out_data`` miss flat by 42.3 ps at SS (Top routing 2). Balancing the top to the latest register again repeats the miss.
      - major
      - The top balances each partition pin to the partition's mean register arrival. The partition reports its register arrivals at its finish, at SS and FF, and the tree builder reads copies of the partition views shortened to that mean. The flat skew script reports the top's mean against the flat mean and fails beyond 5 ps. It reads +32.0 ps on the layouts of Top routing 2.
-     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lay +16.1 ps from the flat mean at SS (+32.0 before), and the partition's own report put its mean about 9 ps later than flat timing found it. On Top routing 4, run 7, with the partition's mean reported behind the pin's actual driver and the pins aimed 10 ps after the top: -0.2 ps at SS and -10.8 ps at FF, because the top's tree speeds up more at FF than the partitions'; flat timing of the functional mode meets at SS and FF. Open at FF.
+     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lay +16.1 ps from the flat mean at SS (+32.0 before), and the partition's own report put its mean about 9 ps later than flat timing found it. On Top routing 4, run 7, with the partition's mean reported behind the pin's actual driver and the pins aimed 10 ps after the top: -0.2 ps at SS and -10.8 ps at FF, because the top's tree speeds up more at FF than the partitions'; on run 8 -3.9 ps and -5.6 ps. Flat timing of the functional mode meets at SS and FF on both. Open at FF.
      - open
    * - DR-18
      - One output gate and one skid gate clocked the whole vector, each at the root of a 300 ps subtree along the east strip, and ``vec_ready`` missed their enables by 44 ps at sign-off (Top routing 2). Registering ``vec_ready`` breaks the port instead. The merge learns of a transfer a cycle late, so it offers the taken vector again, or drops ``vec_valid`` for a cycle after each transfer (500 Mpps against 893), or selects all 776 output bits from the ready register across the strip within the same budget that already missed.
