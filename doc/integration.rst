@@ -3,7 +3,7 @@ Integration notes of the parser cluster
 
 The parser cluster (``prs_cluster``) is a hard block in ASAP7 that parses the headers of six 100GbE ports at 1.0 GHz. It holds six hardened parser partitions (``prs_partition``) in three rows of two, with the vector merge, the configuration unit, the passing pipe, port buffers and repeaters in the strips and channels around them.
 
-These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the layouts of run top-route-4, run 7 (flow of commit ``d52e944``) and run partition-route-2 (commit ``8861e90``), and a new layout changes them.
+These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the layouts of run top-route-4, run 8 (flow of commit ``e3f662d``) and run partition-route-2 (commit ``8861e90``), and a new layout changes them.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +13,7 @@ These notes give what the chip needs to place, connect, clock, test and power th
      - ``prs_cluster``
    * - run
      - partition-route-2
-     - top-route-4, run 7
+     - top-route-4, run 8
    * - die
      - 200.664 x 100.710 um, 20,209 um2
      - 449.334 x 370.170 um, 166,330 um2, 1.21:1
@@ -22,18 +22,18 @@ These notes give what the chip needs to place, connect, clock, test and power th
      - channels of 11.976 um (vertical) and 11.994 um (horizontal)
    * - cells
      - 32,010 instances (32,006 standard cells and four SRAMs), 24,883 logic cells from synthesis
-     - 65,670 standard cells of the top's own, 9,517 um2 of cell area
+     - 60,907 standard cells of the top's own, 9,040 um2 of cell area
    * - utilization
      - 47.2% of the core, final
      -
    * - SLVT share of the standard cells
      - 7.8%
-     - 10.0%
+     - 12.0%
    * - sign-off
      - passes
-     - 28 checks pass, the rest are listed under "Not signed off"
+     - 29 checks pass and the record check fails, see "Not signed off"
 
-The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts.
+The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts. That target was not run on the layout of run top-route-4, run 8, so the top's share was counted off its final DEF as the target counts it, 7,309 SLVT cells of 60,907. The same count gives the target's figure for run 7 (6,596 of 65,670, 10.0%).
 
 Hand-off files
 --------------
@@ -63,7 +63,7 @@ The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) fo
 Pins
 ----
 
-All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-4, run 7), at the pin centres. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
+All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-4, run 8), at the pin centres. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ Clocks
 
 Uncertainty is 30 ps for setup and 8 ps for hold. No data crosses between the two clocks, and the only asynchronous inputs are the two resets.
 
-The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt``, on the layouts of run top-route-4, run 7). ``make flat-skew`` times SS and FF only.
+The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt``, on the layouts of run top-route-4, run 8). ``make flat-skew`` times SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -203,35 +203,35 @@ The insertion delay is the arrival of an edge at the registers after it reaches 
      - SS
      - FF
    * - earliest register (ps)
-     - 747.4
-     - 396.5
+     - 715.4
+     - 390.1
    * - latest register (ps)
-     - 826.6
-     - 460.6
+     - 772.9
+     - 432.1
    * - mean (ps)
-     - 793.2
-     - 431.6
+     - 741.5
+     - 406.7
    * - skew, against the specification's 100 ps
-     - 79.2
-     - 64.0
+     - 57.4
+     - 42.0
    * - mean of the top's own 6,743 registers (ps)
-     - 793.0
-     - 420.8
+     - 737.6
+     - 401.1
    * - the top's mean against the flat mean, aimed at within 5 ps
-     - -0.2
-     - -10.8
+     - -3.9
+     - -5.6
    * - partition clock pins (ps)
-     - 429.9 to 445.8
-     - 232.8 to 246.0
+     - 383.3 to 391.8
+     - 208.6 to 217.6
 
 Inside a partition, its timing views give the clock tree from the ``core_clk`` pin to its registers as 322.8 to 392.3 ps at SS, 231.5 to 281.0 ps at TT and 178.3 to 216.8 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge at zero input slew, ``build/prs_partition/abstract/*.lib`` of run partition-route-2).
 
-At the ports, every register of ``bus_clk`` lies within 6.5 ps of that clock's mean arrival at SS and 5.0 ps at FF, against 47.6 ps, and every port register of ``core_clk`` within 40.3 ps and 23.3 ps, against 50 ps (``port_skew`` in ``build/so_cluster_full/report.json``, run top-route-4, run 7). The top's own timing views were not written for this layout, so the range of their clock tree paths is not given here.
+At the ports, every register of ``bus_clk`` lies within 11.4 ps of that clock's mean arrival at SS and 7.0 ps at FF, against 47.6 ps, and every port register of ``core_clk`` within 17.0 ps and 8.8 ps, against 50 ps (``port_skew`` in ``build/so_cluster_full/report.json``, run top-route-4, run 8). The top's own timing views were not written for this layout, so the range of their clock tree paths is not given here.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 804 ps after the edge at the ``core_clk`` pin at SS, 568 ps at TT and 432 ps at FF, and 555, 401 and 312 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-4, run 7). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
+The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 741 ps after the edge at the ``core_clk`` pin at SS, 528 ps at TT and 405 ps at FF, and 539, 388 and 301 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-4, run 8). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ An input budget is the delay outside the cluster from the reference edge to the 
 Resets
 ------
 
-Each reset acts on its own domain alone and goes through a synchronizer of two flops, which asserts at once and releases on the second rising edge of its clock after the pin rises. Both synchronizers stand in the vertical channel at the middle of the die. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
+Each reset acts on its own domain alone and goes through a synchronizer of two flops, which asserts at once and releases on the second rising edge of its clock after the pin rises. Both synchronizers stand in the vertical channel. The bus reset's is at the middle of the die, and the core reset's, with its test-mode bypass gate, is at y = 234 um, midway between ``hdr0_ready`` and ``hdr5_ready``, so that ``core_rst_n`` reaches both ends of the west ready ports through the gate over about the same length. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Each reset acts on its own domain alone and goes through a synchronizer of two f
      - after the release
    * - ``core_rst_n``
      - ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0 from the moment the pin falls, even with the clock stopped. Contexts, queues, vectors, configuration packets and partition registers are cleared, and the table contents become undefined. The passing bus keeps running.
-     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 7 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
+     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 8 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
    * - ``bus_rst_n``
      - The two passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after the pin falls. The core domain keeps parsing.
      - The word on ``pass_in`` at the third rising edge of ``bus_clk`` after the pin rises is the first that is passed on, and it appears on ``pass_out`` after the fourth.
@@ -318,14 +318,14 @@ Memory BIST
 
 Each partition marches its four SRAMs on a BIST start command (opcode 5) to that partition. The reply comes when the command is accepted. The partition clears ``enable``, stops accepting windows, parses the windows that it holds, and then runs the march given in "BIST" of the interface specification. Software polls register ``BIST`` (0x02) until ``done`` is set and then reads ``fail`` and, on a fail, the failing SRAM and address. During the BIST, table accesses, register writes and a second start to that partition get ``BUSY``. At the end the tables hold zeros and ``enable`` is 0, so software reloads the tables before it sets ``enable``.
 
-The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 7 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
+The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 8 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
 
 The BIST also runs on the final netlists, at the cluster level and through configuration packets as software would send them::
 
     scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
         --partition-netlist build/prs_partition/6_final.v
 
-It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-4, run 7 and run partition-route-2 both cases passed, in 7 s and 9 s. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
+It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-4, run 7 and run partition-route-2 both cases passed, in 7 s and 9 s. It was not run again on the netlist of run top-route-4, run 8. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
 
 Scan
 ----
@@ -352,7 +352,7 @@ Every flop is on a scan chain except the four of the two reset synchronizers. Ea
      - ``bus_clk``
      - 362 or 363
 
-The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-4, run 7), and all stay under the specification's 400 flops. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of both levels (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives.
+The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-4, run 8), and all stay under the specification's 400 flops. The top's list of run 8 is the same file as that of run 7. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of run partition-route-2 and run top-route-4, run 7 (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives. It was not run again on the netlist of run top-route-4, run 8.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +391,8 @@ Power is taken at SS with the activity of the bench run ``test=virus`` (see "Run
      - 36.64, of which 27.38 in its SRAMs
      - partition-route-2 (``build/so_partition_full/report.json``)
    * - ``prs_cluster``, whole
-     - 249.20, the six partitions at 36.64 each and 29.38 in the top's own cells
-     - top-route-4, run 7 (``build/so_cluster_full/report.json``)
+     - 248.60, the six partitions at 36.64 each and 28.78 in the top's own cells
+     - top-route-4, run 8 (``build/so_cluster_full/report.json``)
 
 The specification allows 3% of static drop on each rail at 1.25 times the virus power, analyzed flat through the partitions. The share of each level at the virus power is 0.3% for the partition and 2.1% for the top.
 
@@ -403,22 +403,22 @@ The specification allows 3% of static drop on each rail at 1.25 times the virus 
      - result (estimate)
      - limit
      - source
-   * - flat, both levels, 1.25 times the virus power (311.5 mW) at 0.63 V
-     - VDD 13.32 mV (2.11%), VSS 13.55 mV (2.15%), worst at action SRAM pins of ``u_partition2``. The top's own area reads 10.68 mV and 12.01 mV.
+   * - flat, both levels, 1.25 times the virus power (310.8 mW) at 0.63 V
+     - VDD 13.32 mV (2.11%), VSS 13.55 mV (2.15%), worst at action SRAM pins of ``u_partition2``. The top's own area reads 10.41 mV and 11.78 mV.
      - 3%
-     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run top-route-4, run 7
+     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run top-route-4, run 8
    * - the top alone, virus power, in the sign-off's model
-     - VDD 1.66%, VSS 1.78%, both at the middle row of ``u_partition2``
+     - VDD 1.65%, VSS 1.77%, both at the middle row of ``u_partition2``
      - 2.1%
-     - run top-route-4, run 7 (``ir`` in ``build/so_cluster_full/report.json``)
+     - run top-route-4, run 8 (``ir`` in ``build/so_cluster_full/report.json``)
    * - the partition alone, virus power
      - VDD 0.153%, VSS 0.164%
      - 0.3%
      - run partition-route-2 (``ir`` in ``build/so_partition_full/report.json``)
    * - hot spots, 20 x 20 um bins at 1.25 times the virus power
-     - 14 bins over twice the mean density of the rows (0.81 W/mm2), worst 2.47 in the top's vertical channel at (200 to 220, 80 to 100) um, where run hot-spots-2 found the channel repeaters of the west column's vectors. The worst bin in a partition reads 2.35, over a context-window region of ``u_partition1``.
+     - 15 bins over twice the mean density of the rows (0.80 W/mm2), worst 2.54 in the top's vertical channel at (200 to 220, 80 to 100) um, where run hot-spots-2 found the channel repeaters of the west column's vectors. The worst bin in a partition reads 2.37, over a context-window region of ``u_partition1``.
      - 2
-     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run top-route-4, run 7
+     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run top-route-4, run 8
 
 The sign-off's drop of the top alone draws each partition's whole current at one node in the middle of the partition and ties it along a single row to the partition's thin M5 pin straps. On the layout of run top-route-2, 53% of its figure lay in those straps and not in the top's grid (run top-ir-1). The top's grid therefore has two M6 pairs, VSS and VDD interleaved, across the middle of each partition row ("Power and IR drop" in the plan), and the top alone now stays within its share. The flat analysis runs in the sign-off's solver with the sign-off's resistances and bumps. Loaded as the sign-off loads the top, it gave the sign-off's voltages within 1 uV on every pin of that layout (run top-ir-1). It draws every cell's current where the cell stands, and it is the figure that the 3% limit is checked against.
 
@@ -447,7 +447,7 @@ The activity is written as SAIF by cell pin into ``build/virus/``:
      - ``prs_tb/dut``
      - by net, for the RTL
 
-The whole target takes about 2 minutes. On the netlists of run partition-route-2 and run top-route-3, run 3 it took 124 s, of which 38 s for the partition's netlist and 84 s for the cluster's. It was not run again on the netlist of run top-route-4, run 7, so the pin counts above are those of run top-route-3, run 3. ``make virus-cases`` holds the bad inputs on which the target must fail: a partition netlist with one output bit inverted, activity by net as the simulator writes it, and activity with a net left out.
+The whole target takes about 2 minutes. On the netlists of run partition-route-2 and run top-route-3, run 3 it took 124 s, of which 38 s for the partition's netlist and 84 s for the cluster's. It was not run again on the netlists of run top-route-4, runs 7 and 8, so the pin counts above are those of run top-route-3, run 3. ``make virus-cases`` holds the bad inputs on which the target must fail: a partition netlist with one output bit inverted, activity by net as the simulator writes it, and activity with a net left out.
 
 Estimates
 ---------
@@ -461,7 +461,7 @@ The following figures are estimates:
 Not signed off
 --------------
 
-The partition passes the sign-off command in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster does not. In the whole sign-off of run top-route-4, run 7, 28 checks pass, among them the electrical check and the drop (1.66% on VDD and 1.78% on VSS at ``u_partition2``, against 2.1%, estimates), and hold is +2.3 ps at FF. The slack check stands open in ``signoff/pending``, which also lists the project's own open checks. The record check failed on the cell area, 9,517 um2 where 9,222 um2 had been recorded, because the finish stage's repairs added cells, and the figure was recorded again in commit ``ede13e1``. The open items are below.
+The partition passes the sign-off command in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster does not. In the whole sign-off of run top-route-4, run 8, 29 checks pass, among them the slack check (setup +2.2 ps at SS, hold +7.0 ps at FF), the electrical check and the drop (1.65% on VDD and 1.77% on VSS at ``u_partition2``, against 2.1%, estimates). The record check fails on the cell area, 9,040.5 um2 against the recorded 9,517.1 um2, outside the 190 um2 allowed. The top has 60,907 cells against 65,670 in run 7, mostly because the repair on the global routes added 13,335 cells where it had added 16,263. ``signoff/pending`` lists the project's own open checks. The open items are below.
 
 .. list-table::
    :header-rows: 1
@@ -469,18 +469,18 @@ The partition passes the sign-off command in run partition-route-2, with setup +
    * - item
      - figure
      - run
-   * - setup at SS in the functional mode
-     - -1.5 ps at 1 of 19,327 endpoints, from ``core_rst_n`` to ``hdr5_ready`` through the header ports' reset gate, under the 550 ps port-to-port budget
-     - top-route-4, run 7
+   * - sign-off record of the cell area
+     - 9,040.5 um2 against the recorded 9,517.1 um2, outside the 190 um2 allowed
+     - top-route-4, run 8
    * - hot spots
-     - 14 bins over twice the mean, worst 2.47 (estimate)
-     - top-route-4, run 7, ``make hot-spots``
+     - 15 bins over twice the mean, worst 2.54 (estimate)
+     - top-route-4, run 8, ``make hot-spots``
    * - flat timing
-     - hold in the shift mode at FF misses by up to 3.6 ps at 3 endpoints, from ``scan_in[97]``, ``scan_in[141]`` and ``scan_in[117]`` into ``u_partition4`` and ``u_partition5``. The partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see these paths. Every other path is met at SS and FF in both modes.
-     - top-route-4, run 7, ``make flat-timing``
+     - hold in the shift mode at FF misses by up to 4.5 ps at 3 endpoints, from ``scan_in[97]``, ``scan_in[141]`` and ``scan_in[117]`` into ``u_partition4`` and ``u_partition5``. The partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see these paths. Every other path is met at SS and FF in both modes.
+     - top-route-4, run 8, ``make flat-timing``
    * - clock balance between the levels
-     - the top's own registers are clocked 10.8 ps before the flat mean at FF, against 5 ps, because the top's tree speeds up more from SS to FF than the partitions'. At SS they are 0.2 ps before it.
-     - top-route-4, run 7, ``make flat-skew``
+     - the top's own registers are clocked 5.6 ps before the flat mean at FF, against 5 ps, because the top's tree speeds up more from SS to FF than the partitions'. At SS they are 3.9 ps before it.
+     - top-route-4, run 8, ``make flat-skew``
    * - global route overflow
-     - the global route ends one track over on one gcell edge, also after the repair's reroute. The detailed route closes it with no marker, but the item DR-2 of "Design review of the parser cluster" stays open until the global route ends with none.
-     - top-route-4, run 7
+     - the global route ends 5 tracks over on 5 gcell edges, and 8 on 8 after the repair's reroute. The detailed route closes them with no marker, but the item DR-2 of "Design review of the parser cluster" stays open until the global route ends with none.
+     - top-route-4, run 8
