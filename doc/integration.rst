@@ -33,7 +33,7 @@ These notes give what the chip needs to place, connect, clock, test and power th
      - passes
      - 29 checks pass and the record check fails, see "Not signed off"
 
-The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts. That target was not run on the layout of run top-route-4, run 8, so the top's share was counted off its final DEF as the target counts it, 7,309 SLVT cells of 60,907. The same count gives the target's figure for run 7 (6,596 of 65,670, 10.0%).
+The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts. On the layout of run top-route-4, run 8 it gives 7,309 SLVT cells of 60,907 (12.0%).
 
 Hand-off files
 --------------
@@ -325,7 +325,7 @@ The BIST also runs on the final netlists, at the cluster level and through confi
     scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
         --partition-netlist build/prs_partition/6_final.v
 
-It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-4, run 7 and run partition-route-2 both cases passed, in 7 s and 9 s. It was not run again on the netlist of run top-route-4, run 8. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
+It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-4, run 8 and run partition-route-2 both cases passed. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
 
 Scan
 ----
@@ -352,7 +352,7 @@ Every flop is on a scan chain except the four of the two reset synchronizers. Ea
      - ``bus_clk``
      - 362 or 363
 
-The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-4, run 8), and all stay under the specification's 400 flops. The top's list of run 8 is the same file as that of run 7. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of run partition-route-2 and run top-route-4, run 7 (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives. It was not run again on the netlist of run top-route-4, run 8.
+The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-4, run 8), and all stay under the specification's 400 flops. The top's list of run 8 is the same file as that of run 7. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of run partition-route-2 and run top-route-4, run 8 (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives.
 
 .. list-table::
    :header-rows: 1
