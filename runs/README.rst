@@ -402,3 +402,36 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - -
      - 2.11% VDD, 2.15% VSS at 1.25 times the virus power; the top alone as the sign-off loads it 1.657% and 1.776% against its 1.6568% and 1.7757%
      - pictures ``ir-VDD.png``, ``ir-VSS.png`` (``make ir-maps``)
+   * - top-route-4, run 8
+     - ``e3f662d``
+     - prs_cluster
+     - sign-off, whole: FAIL on record alone, 29 pass
+     - +2.2
+     - 0
+     - +7.0
+     - 5 tracks (global route)
+     - 0
+     - 166,330 die, 60,907 top cells (9,040 um2); drop 1.65% VDD, 1.77% VSS; record renewed in ``2a2cb89``
+     - ``top-route-4.rst``; pictures ``prs_cluster-final.png``, ``prs_cluster-units.png``
+   * - make-signoff-2
+     - ``ede13e1``
+     - both, from a clean checkout
+     - ``make signoff``, 93 minutes
+     - -1.5 (top)
+     - -1.5 (top)
+     - +2.3 (top)
+     - 1 track (global route)
+     - 0
+     - the layout of top-route-4 run 7 to the same file
+     - ``make-signoff-2.rst``: 16 steps pass, 3 fail
+   * - flat-ir and hot-spots, top-route-4 run 8
+     - ``e3f662d``
+     - both, flat
+     - flat drop, hot-spot check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.11% VDD, 2.15% VSS at 1.25 times the virus power; 15 bins over, worst 2.54
+     - pictures ``ir-VDD.png``, ``ir-VSS.png`` (``make ir-maps``)
