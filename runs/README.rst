@@ -435,3 +435,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - -
      - 2.11% VDD, 2.15% VSS at 1.25 times the virus power; 15 bins over, worst 2.54
      - pictures ``ir-VDD.png``, ``ir-VSS.png`` (``make ir-maps``)
+   * - top-route-4, run 8, after the record
+     - ``2a2cb89``
+     - prs_cluster
+     - sign-off, whole: SIGNOFF PASS, 30 checks
+     - +2.2
+     - 0
+     - +7.0
+     - 5 tracks (global route)
+     - 0
+     - the layout of run 8 with its cell area recorded (9,040 um2)
+     - ``top-route-4.rst``

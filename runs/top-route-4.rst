@@ -75,6 +75,11 @@ The last picoseconds
 
 The finish stage's repair on extracted wires ends a few picoseconds over met (+3.2 ps in run 4), with its later rounds taken back, and the sign-off read the same layout 5 ps worse. A last step moves every cell on a path within 12 ps of met to the SLVT cell of the same size, which has the same footprint, so no wire moves. Hold buffers and clock gates keep their cells, and a swap that breaks hold is taken back (none was). It moved 29 cells in run 5 and 71 in run 7, but most cells on the worst paths were SLVT already. Run 6 relaxed the repair's temporary slew limit from 288 to 304 ps, gave the same figures to the digit, and was dropped.
 
+The reset gate's way
+--------------------
+
+The miss left in run 7, -1.5 ps from ``core_rst_n`` to ``hdr5_ready``, runs from the ``core_rst_n`` pin on the north edge (224.7, 370.1 um) down to the core reset synchronizer's bypass gate in the middle of the die (215.2, 184.1 um) and back out to the ready gate at ``hdr5_ready`` (0.1, 346.8 um), under the specification's 550 ps port to port. The gate's net to the six ready ports ran south-west to the west edge at 131 um and then north along it, and every cell on the way was SLVT already. From the middle of the die the way to ``hdr5_ready`` was about 100 um longer than the way to ``hdr0_ready`` (121.0 um). Run 8 puts the synchronizer, and with it the bypass gate and the reset network's inverters, at 234 um, midway between ``hdr0_ready`` and ``hdr5_ready``, so the way from the ``core_rst_n`` pin through the gate to either end is about the same (463 um by Manhattan distance, against 563 um to ``hdr5_ready`` before). The bus reset synchronizer stays at the middle. Run 8 was laid out first on a copy of the flow with four threads and then in the working build with eight, and the two final layouts are the same file.
+
 Runs
 ----
 
@@ -137,8 +142,16 @@ Runs
      - 1.66%, 1.78%
      - -0.2, -10.8
      - func met at SS and FF; shift FF hold -3.6 (3)
+   * - 8
+     - core reset synchronizer at 234 um
+     - +10.5, +6.6
+     - +2.2 (whole run)
+     - pass
+     - 1.65%, 1.77%
+     - -3.9, -5.6
+     - func met at SS (+9.5) and FF; shift FF hold -4.5 (3)
 
-Runs 2 and 3 had no overflow after global routing, runs 4, 5 and 7 one track (the same route stage). Runs 1 to 5 ran on intermediate states of the flow; run 5 is commit ``9df5c23``.
+Runs 2 and 3 had no overflow after global routing, runs 4, 5 and 7 one track (the same route stage), run 8 five in all. Runs 1 to 5 ran on intermediate states of the flow; run 5 is commit ``9df5c23``, run 7 ``d52e944`` and run 8 ``e3f662d``.
 
 Not checked
 -----------
@@ -157,4 +170,11 @@ The record check failed on the cell area, which the ECO's hold buffers and the n
 
 The remaining miss runs from ``core_rst_n`` on the north edge to the reset gate in the middle of the die and on to ``hdr5_ready`` at the top of the west edge, under a 550 ps port-to-port budget. Its net from the gate to the six ready ports runs south-west to the west edge at 131 um and then north along the edge to 347 um, about 100 um longer than a tree that branches at mid-height, and every cell on it is SLVT already. Not done: a tree for that net from the reset gate, built by location like the reset networks.
 
-Runs 1 to 5 ran only the sign-off's slack, electrical, power and drop checks, and the project's flat timing and skew. The flat drop, hot spots and the virus workload were run on run 7 only. Run 6 was not signed off. Flat timing in shift mode at FF misses hold at three scan inputs into partitions 4 and 5 by up to 3.6 ps: the partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see those paths. All drop figures rest on the SRAMs' stated currents, so they are estimates.
+Runs 1 to 5 ran only the sign-off's slack, electrical, power and drop checks, and the project's flat timing and skew. The flat drop and hot spots were run on runs 7 and 8, and the virus workload on run 7 only (in ``make signoff``, ``runs/make-signoff-2.rst``). Run 6 was not signed off. Run 8's whole sign-off gave 29 checks passed and failed only the record check, on the cell area (9,040.5 um2 against the 9,517.1 recorded from run 7), which was recorded again (commit ``2a2cb89``)::
+
+    PASS  slack        45 of 45 items passed
+    PASS  ir           drop/VDD: 1.6535 % (at most 2.1); drop/VSS: 1.7721 % (at most 2.1), at u_partition2
+    FAIL  record       cell_area_um2: 9040.5, recorded as 9517.1 (within 190)
+    SIGNOFF FAIL prs_cluster (not signed off): 29 passed; failed: record
+
+Setup is +2.2 ps at SS (``u_partition4/vec_data[15]`` into the merge) and hold +7.0 ps at FF, power 248.6 mW, 60,907 cells with 12.0% SLVT. The whole sign-off ran again on the same layout after the figure was recorded (commit ``2a2cb89``) and ended ``SIGNOFF PASS prs_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults``. Flat timing in shift mode at FF misses hold at three scan inputs into partitions 4 and 5 by up to 3.6 ps in run 7 and 4.5 ps in run 8: the partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see those paths. All drop figures rest on the SRAMs' stated currents, so they are estimates.
