@@ -80,8 +80,13 @@ set_false_path -hold -from [get_ports bus_rst_n]
 if {[llength [get_fanout -from [get_ports scan_in] -flat -endpoints_only]]} {
   # Scan inputs feed only scan flops, which take functional data here.
   set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in]
-  # Hold on the scan inputs is checked in shift mode.
-  set_false_path -hold -from [get_ports scan_in]
+  # Hold on the scan inputs is checked in shift mode. A timing view keeps it, because the
+  # level above reads one view in both of its modes, and its shift mode needs the hold
+  # check at each scan input (flat shift timing at FF missed it by 4.5 ps, Top routing 4,
+  # run 8, while the top's own timing saw no check there).
+  if {![info exists ::timing_views] || !$::timing_views} {
+    set_false_path -hold -from [get_ports scan_in]
+  }
   # Scan outputs show the last flop of each chain, which means nothing here.
   set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out]
   # Hold on the scan outputs is checked in shift mode.

@@ -39,8 +39,13 @@ proc register_arrivals {} {
 # DRIVERS
 # The top drives each partition's clock pin from a buffer of its own tree, and the slew of
 # that buffer moves the whole tree inside: behind the constraints' BUFx2 the mean read 9 ps
-# later than flat timing found it. Each cell that the top's tree may put there gets a row.
-set drivers {BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# later than flat timing found it. Each cell that the top's tree may put there gets a row:
+# the tree's buffers and the delay cells that the top's tree stage tries before the pin
+# (clock_buffers and clock_delay_buffers in the top's settings).
+set drivers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_R}
 set file [open $::env(OUTPUT) w]
 puts $file "corner\tdriver\tregisters\tearliest_ps\tmean_ps\tlatest_ps"
 foreach driver $drivers {

@@ -87,4 +87,38 @@ set lef_file [file join $views_dir $level.lef]
 if {![file exists $lef_file] || [file mtime $lef_file] < [file mtime $odb_file]} {
   write_abstract_lef -bloat_occupied_layers $lef_file
 }
-write_timing_model -library_name $view_name -cell_name $level [file join $views_dir $view_name.lib]
+# The view is written beside its place and takes its name once its checks below pass.
+set lib_file [file join $views_dir $view_name.lib]
+file delete $lib_file
+write_timing_model -library_name $view_name -cell_name $level $lib_file.new
+
+# SCAN INPUT CHECKS
+# The level above reads this one view in both of its modes, so each scan input keeps its
+# setup and hold checks, which its shift mode needs.
+set lib_channel [open $lib_file.new]
+set lib_text [read $lib_channel]
+close $lib_channel
+set scan_pins 0
+set missing {}
+foreach start [regexp -all -indices -inline {pin\("scan_in\[[0-9]+\]"\)} $lib_text] {
+  set from [lindex $start 0]
+  set rest [string range $lib_text [expr {[lindex $start 1] + 1}] end]
+  if {[regexp -indices {\n\s*(pin|bus)\(} $rest next]} {
+    set rest [string range $rest 0 [lindex $next 0]]
+  }
+  regexp {pin\("([^"]+)"\)} [string range $lib_text $from [lindex $start 1]] -> pin
+  incr scan_pins
+  foreach check {setup_rising hold_rising} {
+    if {![regexp "timing_type : $check;" $rest]} {
+      lappend missing "$pin $check"
+    }
+  }
+}
+if {[llength [get_ports -quiet scan_in*]] != $scan_pins} {
+  error "$lib_file has $scan_pins scan input pins, the layout [llength [get_ports -quiet scan_in*]]"
+}
+if {[llength $missing]} {
+  error "$lib_file lacks [llength $missing] checks at scan inputs, such as [lindex $missing 0]"
+}
+file rename -force $lib_file.new $lib_file
+puts "View $view_name: setup and hold checks at all $scan_pins scan inputs"
