@@ -25,7 +25,11 @@ proc partition_latency {corner {driver ""}} {
     dict set means $cell $mean
   }
   if {$driver eq ""} {
-    set values [lsort -real [dict values $means]]
+    # The tree builder's copies take the middle of the means behind the tree's own buffers.
+    set values [lsort -real [lmap cell $::clock_buffers {
+      if {![dict exists $means $cell]} { error "$file gives no mean behind $cell" }
+      dict get $means $cell
+    }]]
     return [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
   }
   if {![dict exists $means $driver]} {
@@ -258,34 +262,56 @@ proc mean_offset {name} {
   expr {[mid_arrival [get_pins $name/core_clk]] + $partition_mean - $::top_mean}
 }
 
-# A buffer stays only where it brings the partition closer to its target.
+# Each step tries every delay cell of the list before the pin and keeps the one that brings
+# the partition nearest its target, or none where none brings it closer. One cell alone gave
+# steps of about 15 ps, which left the partitions 8.6 to 13.4 ps after the top's mean when
+# aimed at 10 (Top routing 4, run 8).
+proc try_delay_cell {name buffer master} {
+  set inst [$::block findInst [get_full_name $buffer]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  expr {abs([mean_offset $name] - $::partition_mean_target)}
+}
+proc remove_delay_cell {name buffer} {
+  set inst [$::block findInst [get_full_name $buffer]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set iterm [[$::block findInst $name] findITerm core_clk]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
 foreach name [dict keys $partition_places] {
-  set added 0
-  while {$added < $partition_delay_limit
+  set added {}
+  while {[llength $added] < $partition_delay_limit
          && [mean_offset $name] < $partition_mean_target - $partition_mean_tolerance} {
-    set before [expr {[mean_offset $name] - $partition_mean_target}]
+    set before [expr {abs([mean_offset $name] - $partition_mean_target)}]
     set iterm [[$block findInst $name] findITerm core_clk]
     set box [$iterm getBBox]
-    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/core_clk] \
+    set buffer [insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] \
+      -load_pins [get_pins $name/core_clk] \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-    estimate_parasitics -placement
-    if {abs([mean_offset $name] - $partition_mean_target) < abs($before)} {
-      incr added
-      continue
+    set best ""
+    set best_error $before
+    foreach master $clock_delay_buffers {
+      set error [try_delay_cell $name $buffer $master]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
     }
-    set inst [$block findInst [get_full_name $buffer]]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    $iterm disconnect
-    $iterm connect $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    break
+    if {$best eq ""} {
+      remove_delay_cell $name $buffer
+      break
+    }
+    try_delay_cell $name $buffer $best
+    lappend added $best
   }
-  puts [format "Clock: %s registers %+.1f ps from the top's mean of %.1f, %d delay buffers" $name \
-    [mean_offset $name] $top_mean $added]
+  puts [format "Clock: %s registers %+.1f ps from the top's mean of %.1f, delay cells: %s" $name \
+    [mean_offset $name] $top_mean [expr {[llength $added] ? [join $added {, }] : "none"}]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -242,12 +242,19 @@ set hold_corner FF
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
-set clock_delay_buffer BUFx4f_ASAP7_75t_SL ;# about 15 ps at SS before a partition pin
-set partition_mean_tolerance 5.0
+# Delay cells that may stand before a partition's clock pin, from about 10 to 25 ps at SS
+set clock_delay_buffers {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_R}
+set partition_mean_tolerance 2.0
 # The partitions' registers are aimed this far after the top's own at the tree stage, because
-# once routed and extracted the top's registers came out 3.0 to 15.1 ps later against the
-# partitions' than the tree stage's estimate had them (10.3 on average, Top routing 4, run 3).
-set partition_mean_target 10.0
+# once routed and extracted the top's registers came out later against the partitions' than
+# the tree stage's estimate had them: 3.0 to 15.1 ps (10.3 on average, Top routing 4, run 3),
+# and 6.5 ps in run 8, where the partitions stood 11.1 ps after the top on average at this
+# stage and 4.5 ps after it at SS flat. The top's tree also speeds up about 2 ps more than
+# the partitions' from SS to FF (4.5 and 6.5 ps), so the flat mean is met at both corners
+# with the partitions about 1 ps before the top at SS, which this target aims at.
+set partition_mean_target 5.0
 set partition_delay_limit 4
 set late_derate 1.05
 
