@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common load.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] .. scan stitch.tcl]
 
 open_stage 2_pdn
@@ -57,8 +58,29 @@ foreach context {0 1} centre $context_region_centres {
   foreach name $members {
     $group addInst [$block findInst $name]
   }
+  set_placement_padding -instances [get_cells $members] \
+    -left $context_member_padding -right $context_member_padding
   puts [format "Region context_%d: %d cells, %.1f x %.1f um from (%.1f, %.1f)" $context \
     [llength $members] $context_region_width $region_height $context_region_west $south]
+}
+
+# The shift network feeds both windows further ahead too, and its deeper levels stood packed
+# between the regions, so it is padded as deep as the settings say.
+set deep_cones {}
+foreach context {0 1} {
+  set registers [get_cells -filter "is_sequential == true" u_window_buffer.g_context\[$context\].*]
+  set cone {}
+  foreach name [cell_names [get_fanin -to [data_pins $registers] -levels $shared_logic_levels -only_cells]] {
+    dict set cone $name 1
+  }
+  lappend deep_cones $cone
+}
+dict for {name _} [lindex $deep_cones 0] {
+  set inst [$block findInst $name]
+  if {[dict exists [lindex $deep_cones 1] $name] && [$inst getGroup] eq "NULL"
+      && [[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isSequential]} {
+    lappend shared_cells $name
+  }
 }
 
 # The extractor's lane registers and the field multiplexers ahead of them draw the next most
@@ -107,6 +129,7 @@ set port_buffers [lmap cell [get_cells scan_out_buffer_*] { [ord::get_db_block] 
 foreach inst $port_buffers {
   $inst setPlacementStatus FIRM
 }
+puts "Regions: [adopt_window_drivers $context_driver_passes] drivers of window cells joined their groups"
 global_placement -incremental -timing_driven -density $place_density
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
@@ -115,6 +138,7 @@ foreach inst $port_buffers {
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+puts "Regions: [adopt_window_drivers $context_driver_passes] drivers of window cells joined their groups"
 detailed_placement
 check_placement
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common load.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, in one session.
@@ -136,8 +137,9 @@ foreach iterm $sram_clock_pins {
   puts "Clock: [$inst getName] clocked from [$parent getName], beside [$leaf_buffer getName]"
 }
 
-# The leaf buffers of the context window regions stand outside their fences, where they
-# would crowd the hottest rows, so they get room of their own.
+# The leaf buffers of the context windows join their groups with the other drivers, and
+# get room of their own, because they draw the most power per area there.
+puts "Regions: [adopt_window_drivers $context_driver_passes] drivers of window cells joined their groups"
 set window_leaves {}
 foreach group [$block getGroups] {
   if {![string match context_* [$group getName]]} continue
@@ -166,15 +168,47 @@ estimate_parasitics -placement
 report_corners "Clock tree built"
 
 # REPAIR
-# The scan enable tree stays as stitched. Both modes hold the enable by case analysis, so
-# repair sees no slew on it and had sized its buffers down, to 0.38 ns at leaves in the
-# sign-off's timer.
 set buffers_before [count_masters BUF*]
+# Limits repair sees the scan enable and test mode trees with their ports free, since a net
+# held by case analysis shows the timer no slew. With the context windows spread over their
+# regions, one enable leaf read 0.370 ns at sign-off against 0.32 (Hot spots 3, layout C).
+proc test_control_tree {port} {
+  set cells {}
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $cells $nets
+}
+set test_controls {}
+foreach port [list $scan_enable_port $test_mode_port] {
+  lassign [test_control_tree $port] cells nets
+  if {[llength $cells]} { unset_dont_touch [get_cells $cells] }
+  unset_dont_touch [get_nets $nets]
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $route_slew_margin
+foreach port [list $scan_enable_port $test_mode_port] {
+  set_case_analysis 0 [get_ports $port]
+  lassign [test_control_tree $port] cells nets
+  if {[llength $cells]} { set_dont_touch [get_cells $cells] }
+  set_dont_touch [get_nets $nets]
+  puts "Test control $port: [llength $cells] buffers after limits repair"
+}
 repair_timing -setup -setup_margin $setup_margin
 set buffers_setup [count_masters BUF*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set buffers_hold [count_masters BUF*]
+puts "Regions: [adopt_window_drivers $context_driver_passes] drivers of window cells joined their groups"
 detailed_placement
 check_placement
 estimate_parasitics -placement

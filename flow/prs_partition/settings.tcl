@@ -75,15 +75,24 @@ set strap_pitch 2.88
 set strap_offset 0.72
 
 # CONTEXT WINDOW REGIONS
-# Each context window's registers and byte multiplexers draw about 0.48 mW at the virus
-# activity, and the rows' mean is about 0.51 uW per um2 in this outline. A fenced region of
-# 640 um2 each keeps them at 1.5 times the mean. The regions lie north and south of the
-# shift logic that both windows share, more than a 20 um bin apart, and that logic and the
-# clock buffers beside the regions are padded.
-set context_region_width 48.0
-set context_region_area 640.0
+# A window's registers and byte multiplexers draw up to 0.88 mW at 1.25 times the virus
+# activity, and the clock leaves and buffers that drive them about 0.3 mW more. At 1.2 uW
+# per um2, 1.5 times the flat mean, that needs some 1,000 um2, so each window has a fenced
+# region of 1,260 um2 with room for its drivers, which join it (regions.tcl). Its cells are
+# padded eight sites each side, so that the placer spreads them over most of it at its
+# target density. Unpadded, at a target of 0.5, they would take two fifths of it. With
+# eight sites no partition bin was over twice the flat mean on two layouts, and with nine
+# two bins over the extractor's lanes were (Hot spots 3 and 4). The regions lie north and
+# south of the shift logic that both windows share. Three levels of that logic are padded,
+# because with two the gap between the regions still read 2.2 times the mean, and so are
+# the clock leaves inside the regions.
+set context_region_width 63.0
+set context_region_area 1260.0
 set context_region_west 12.0
 set context_region_centres {0.3 0.7} ;# of the core height, context 0 south
+set context_member_padding 8
+set context_driver_passes 4
+set shared_logic_levels 3
 set shared_logic_padding 4
 set context_clock_padding 4
 
