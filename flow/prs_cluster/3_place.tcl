@@ -197,6 +197,7 @@ for {set row 1} {$row < [llength $row_boxes]} {incr row} {
 
 set repeaters {}
 set vector_repeaters {}
+set vector_groups [dict create]
 set held_nets {}
 # The buffer goes right after the driver, and the nets into and out of it are returned
 proc repeat_net {net_name x y kind} {
@@ -266,6 +267,7 @@ foreach {name place} $partition_places {
       set y [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights]) / $dbu}]
       lassign [repeat_net $wire $channel_x $y vector] feed wire
       lappend vector_repeaters [lindex $repeaters end]
+      dict lappend vector_groups $name [lindex $repeaters end]
       lappend held_nets $feed
       if {[llength [get_pins -of_objects [get_nets $wire]]] <= 3} {
         lappend held_nets $wire
@@ -274,6 +276,26 @@ foreach {name place} $partition_places {
   }
 }
 
+# A passing wire over the east strip crosses no partition, so its repeaters may stand anywhere
+# on its way. At the channels' heights they stood among the merge's cells, 23 in one 20 um
+# bin at 2.19 times the flat mean power density (Top routing 4, run 8), so those bits spread
+# their repeaters over pass_strip_spread um about each channel, in the order of their pins.
+set strip_x0 [expr {[$die xMax] / double($dbu) - $strip_east}]
+set strip_bits {}
+foreach {bit south north} $pass_stages {
+  set pin [[$block findBTerm "pass_in$bit"] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  if {$x > $strip_x0} {
+    lappend strip_bits [list $bit $x]
+  }
+}
+set strip_order [dict create]
+set strip_count [llength $strip_bits]
+set index 0
+foreach entry [lsort -real -index 1 $strip_bits] {
+  dict set strip_order [lindex $entry 0] $index
+  incr index
+}
 foreach {bit south north} $pass_stages {
   set pin [[$block findBTerm "pass_in$bit"] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
@@ -282,8 +304,12 @@ foreach {bit south north} $pass_stages {
       set net [[$iterm getNet] getName]
     }
   }
+  set offset 0.0
+  if {[dict exists $strip_order $bit]} {
+    set offset [expr {$pass_strip_spread * (([dict get $strip_order $bit] + 0.5) / $strip_count - 0.5)}]
+  }
   foreach y $channel_y {
-    lassign [repeat_net $net $x $y pass] feed net
+    lassign [repeat_net $net $x [expr {$y + $offset}] pass] feed net
     lappend held_nets $feed
   }
   lappend held_nets $net
@@ -336,8 +362,22 @@ set_dont_touch [get_nets $port_nets]
 set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -density $place_density
 
-# The merge has moved, so each vector repeater in the channel goes halfway between the
-# height of its driver and that of its loads, which splits the climb over both partitions
+# The merge has moved, so each vector repeater in the channel goes between the height of its
+# driver and that of its loads, which splits the climb over both partitions. A partition's
+# repeaters spread over the middle of that climb in the order of its pins (from a quarter to
+# three quarters of it, vector_climb_spread): all at its middle, they and the repair buffers
+# behind them drew 2.54 times the flat mean power density in one 20 um bin of the channel
+# (Top routing 4, run 8). Each wire's length stays the same.
+set climb_share [dict create]
+dict for {name insts} $vector_groups {
+  set count [llength $insts]
+  set index 0
+  foreach inst $insts {
+    dict set climb_share [$inst getName] \
+      [expr {0.5 + $vector_climb_spread * (($index + 0.5) / $count - 0.5)}]
+    incr index
+  }
+}
 foreach inst $vector_repeaters {
   set heights {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -352,7 +392,8 @@ foreach inst $vector_repeaters {
     }
   }
   $inst setPlacementStatus PLACED
-  $inst setLocation [lindex [$inst getLocation] 0] [expr {($driver_y + $load_y) / 2}]
+  set share [dict get $climb_share [$inst getName]]
+  $inst setLocation [lindex [$inst getLocation] 0] [expr {round($driver_y + ($load_y - $driver_y) * $share)}]
 }
 
 # REGIONS DROPPED

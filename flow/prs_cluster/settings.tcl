@@ -228,6 +228,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set vector_repeater_rows 8
 set strip_leg 100.0 ;# um of south strip a vector wire may run before it repeats
+set vector_climb_spread 0.5 ;# share of its climb over which a partition's channel repeaters spread
+set pass_strip_spread 80.0 ;# um about each channel over which the east strip's passing repeaters spread
 set pass_stage_rows 3
 
 # A fan-out limit has repair build trees for the synchronized resets. Without one, the
