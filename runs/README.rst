@@ -446,3 +446,47 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - the layout of run 8 with its cell area recorded (9,040 um2)
      - ``top-route-4.rst``
+   * - top-route-4, run 9
+     - ``6bb83eb``
+     - prs_cluster
+     - sign-off, whole: SIGNOFF PASS, 30 checks
+     - +3.8
+     - 0
+     - +5.7
+     - 2 tracks (global route)
+     - 0
+     - 59,803 top cells (8,981 um2); power 248.11 mW
+     - ``top-route-4.rst``
+   * - flat checks, top-route-4 run 9
+     - ``6bb83eb``
+     - both, flat
+     - flat timing, skew, drop, hot spots
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing met in both modes at SS and FF; top mean -0.3 / -3.0 ps; 2.114% VDD, 2.150% VSS; 16 hot-spot bins over, worst 2.44
+     - ``top-route-4.rst``
+   * - hot-spots-4 (partition)
+     - ``2fbbd5f``
+     - prs_partition
+     - sign-off, slack, electrical and power, then whole
+     - +1.9
+     - 0
+     - +9.7
+     - 6,069 tracks (global route, as before)
+     - 0 (whole run on a stale GDS failed DRC and LVS; LVS passes on the new GDS)
+     - 5,331 um2 of cells, 37.13 mW
+     - ``hot-spots-4.rst``
+   * - top-route-4, run 10 (hot-spots-4)
+     - ``a1ead05``
+     - prs_cluster
+     - sign-off slack, electrical and power
+     - +9.2
+     - 0
+     - +6.7
+     - 3 tracks (global route)
+     - -
+     - 9,378 um2 of cells; flat hot spots none over, worst 1.90; flat timing met; top mean -4.4 / -2.5 ps
+     - ``hot-spots-4.rst``, ``top-route-4.rst``

@@ -150,8 +150,24 @@ Runs
      - 1.65%, 1.77%
      - -3.9, -5.6
      - func met at SS (+9.5) and FF; shift FF hold -4.5 (3)
+   * - 9
+     - views check hold at scan inputs; delay cells chosen per partition, aimed 5 ps after the top
+     - +11.5, +6.3
+     - +3.8 (whole run)
+     - pass
+     - 
+     - -0.3, -3.0
+     - met in both modes at SS and FF
+   * - 10
+     - the partition of Hot spots 4; vector and passing repeaters spread
+     - +10.5, +7.8
+     - +9.2
+     - pass
+     - 
+     - -4.4, -2.5
+     - met in both modes at SS and FF
 
-Runs 2 and 3 had no overflow after global routing, runs 4, 5 and 7 one track (the same route stage), run 8 five in all. Runs 1 to 5 ran on intermediate states of the flow; run 5 is commit ``9df5c23``, run 7 ``d52e944`` and run 8 ``e3f662d``.
+Runs 2 and 3 had no overflow after global routing, runs 4, 5 and 7 one track (the same route stage), run 8 five in all, run 9 two and run 10 three. Runs 1 to 5 ran on intermediate states of the flow; run 5 is commit ``9df5c23``, run 7 ``d52e944`` and run 8 ``e3f662d``.
 
 Not checked
 -----------
@@ -178,3 +194,10 @@ Runs 1 to 5 ran only the sign-off's slack, electrical, power and drop checks, an
     SIGNOFF FAIL prs_cluster (not signed off): 29 passed; failed: record
 
 Setup is +2.2 ps at SS (``u_partition4/vec_data[15]`` into the merge) and hold +7.0 ps at FF, power 248.6 mW, 60,907 cells with 12.0% SLVT. The whole sign-off ran again on the same layout after the figure was recorded (commit ``2a2cb89``) and ended ``SIGNOFF PASS prs_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults``. Flat timing in shift mode at FF misses hold at three scan inputs into partitions 4 and 5 by up to 3.6 ps in run 7 and 4.5 ps in run 8: the partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see those paths. All drop figures rest on the SRAMs' stated currents, so they are estimates.
+
+Runs 9 and 10
+-------------
+
+Run 9 (commit ``6bb83eb``) mends the two flat misses of run 8 at their causes. The partition's functional constraints now drop the hold check at the scan inputs only outside a views session, so each timing view checks setup and hold at all 24 scan inputs (the views session stops where one lacks them, seen to fail on ``tests/cases/views_scan_hold_dropped.sdc``), and the top's tree stage repairs those paths in shift mode. The tree stage tries ten delay cells, from about 10 to 25 ps, before each partition's clock pin and keeps the one that brings the partition's registers nearest 5 ps after the top's mean (one cell of about 15 ps had left them 8.6 to 13.4 ps after it, aimed at 10). The partition's layout did not change (the same DEF, netlist and GDS). Its whole sign-off ended ``SIGNOFF PASS prs_cluster: 30 passed`` (setup +3.8 ps, hold +5.7 ps, power 248.11 mW, cell area 8,980.9 um2, record within 2%). Flat timing met in both modes at SS and FF, the flat skew check met (64.7 and 44.9 ps; the top's mean -0.3 ps at SS and -3.0 ps at FF), the flat drop read 2.114% VDD and 2.150% VSS at 1.25 times the virus power, and the top alone as the sign-off loads it reproduced the run's drop within 10%. The hot-spot check read 16 bins over, worst 2.44.
+
+Run 10 (commit ``a1ead05``) lays the top out around the partition of Hot spots 4 with its vector and passing repeaters spread (``runs/hot-spots-4.rst``). Its whole sign-off and the project's checks are those of ``make signoff`` (``runs/make-signoff-3.rst``).
