@@ -1,7 +1,7 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan.
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan. DR-27 to DR-33 come from a review of the hot-spot placement as adopted in Hot spots 4 (the regions of 1,260 um2, the test control trees and the top's spread repeaters), by a reviewer who had no part in it and read only the requirements and the plan.
 
 A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
@@ -171,4 +171,45 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Every link that leaves a held bus wire gets a buffer beside its driving flop, and the link behind it is left to repair, so a long link costs a buffered wire and not a slew fault. The plan's text counts the links as they are.
      - Slew at sign-off on Top routing 3, run 4 (the electrical check passes, so no scan input or scan output is over the limit), and the scan shift simulation through every chain of both levels on the final netlists (``make scan-shift``, 164 of 164 chains of the cluster on run 3). The plan's text counts the four links that cross the die as they were measured on the final layout of run 4 (604, 453, 434 and 368 um, each with 5 to 11 buffers).
      - closed
-
+   * - DR-27
+     - Whether padding spreads a window over its region depends on the placer's target density, which the plan did not give. About 250 um2 of window cells, padded by 8 sites to about 490 um2, cover some 700 um2 at a density of 0.7 and with their drivers run near 1.97 times the mean; the measured worst bin, 1.90, is only 5% under the limit.
+     - major
+     - The plan states the partition's target density (0.50), at which the padded cells cover about 980 um2 of the 1,260 um2 region.
+     - The flat hot-spot check on the layouts of Hot spots 4: no bin over, worst 1.90 at the east end of a context-0 region (``runs/hot-spots-4.rst``), and on the release run's layouts (``runs/make-signoff-3.rst``). No bad case with a denser placement was made, and the region's own fill was not reported.
+     - open
+   * - DR-28
+     - Case analysis is lifted from ``scan_en`` (about 7,070 SE pins) and ``test_mode`` for the repair of their trees; if it stayed lifted through timing and hold repair, the flow would pad paths that sign-off holds constant.
+     - minor
+     - The plan says the case analysis is set again right after the limits repair of the two trees, before any timing or hold repair, and the trees are held from then on (the tree stage does so).
+     - The partition's sign-off electrical and slack checks pass on the layout of Hot spots 4 in both modes (``runs/hot-spots-4.rst``). The cells that timing and hold repair add in the fan-out of the two ports were not counted.
+     - closed
+   * - DR-29
+     - Cells that join a region after the tree and the hold repair may move up to about 30 um with no timing repair after; clock gates, being sequential, never join.
+     - minor
+     - The plan says clock gates do not join and that the cells joined last are only legalized, the routed stages' repairs and the sign-off timing them where they stand.
+     - Sign-off slack of the partition on the layout of Hot spots 4: setup +1.9 ps, hold +9.7 ps; the flat skew check on the same layouts. Skew and hold were not compared before and after the last join.
+     - closed
+   * - DR-30
+     - The vector repeaters' spread had no stated height: over a climb of about 50 um, its middle half is 25 um and one 20 um bin could still hold 80% of a partition's repeaters.
+     - minor
+     - The plan says each repeater stays between its pin's height and its loads', so the wire keeps its length; the hot-spot check judges the bins.
+     - The flat hot-spot check on the layouts of Hot spots 4 reads no top bin over twice the mean (the channel bin read 2.54 on Top routing 4, run 8). No repeater count per bin was made.
+     - closed
+   * - DR-31
+     - If the passing repeaters spread in opposite orders in the two channels, one segment of a bit would reach about 193 um against about 115, with about 2.7 times the RC slew.
+     - minor
+     - The plan says each bit takes the same offset in both channels, so the middle segment keeps its length and the outer two change by at most 40 um.
+     - Sign-off electrical check on the top of Hot spots 4 (Top routing 4, run 10): no pin over the slew limit.
+     - closed
+   * - DR-32
+     - The floorplan check does not hold the regions' place, size and exclusivity, and the old 640 um2 region would pass it.
+     - minor
+     - Extend the floorplan check to the regions, with the old region as its bad input.
+     - Not done.
+     - open
+   * - DR-33
+     - The plan put the 640 um2 results in Hot spots 3 in one place and Hot spots 2 in another, and four figures named no run.
+     - minor
+     - The plan cites Hot spots 2 for the 640 um2 regions, Hot spots 3 for their breakdown, and names the run of each figure.
+     - The plan's hot-spot section as now written.
+     - closed

@@ -658,18 +658,18 @@ The figure for the requirement is a flat analysis of the whole cluster at 1.25 t
 
 The flop banks of the window registers, the header vectors and the merge draw most of the virus current, and clock buffers crowd them. No 20 x 20 um bin of standard cells may exceed twice their average power density. The rule compares a bin with the average at the same load. It therefore holds at 1.25 times the virus power if it holds at the virus power.
 
-The hottest bins lie in each partition's context windows, whose registers and byte multiplexers toggle at every state under the virus (3.09 times the mean in Hot spots 1). Placement spreads cells to an even density, so they stay as hot as their power per area, and padding alone did not bring them under twice the mean without losing the route. Regions sized from power alone (640 um2) left their bins at 2.0 to 2.35, because the repair buffers, clock leaves and gates that drive a window may not stand inside its fence and were legalized onto the rows along its edges, which read 2.9 to 4.7 times the mean (Hot spots 3). We place them as follows:
+The hottest bins lie in each partition's context windows, whose registers and byte multiplexers toggle at every state under the virus (3.09 times the mean in Hot spots 1). Placement spreads cells to an even density, so they stay as hot as their power per area, and padding alone did not bring them under twice the mean without losing the route. Regions sized from power alone (640 um2, Hot spots 2) left their bins at 2.0 to 2.35, because the repair buffers, clock leaves and gates that drive a window may not stand inside its fence and were legalized onto the rows along its edges, which read 2.9 to 4.7 times the mean (the breakdown in Hot spots 3). We place them as follows:
 
 - Each context window's registers and byte multiplexers go into an exclusive region of its own, 63 x 20 um (1,260 um2), from x = 12 um, centred at 30% (context 0) and 70% (context 1) of the core height. A window's registers and multiplexers draw up to 0.88 mW at 1.25 times the virus power, and their drivers about 0.3 mW more; at 1.5 times the flat mean (about 1.2 uW/um2) that needs some 1,000 um2, and the rest is room for the drivers (DR-21). The gap between the two regions is 20.1 um.
-- A region's own cells are padded by 8 sites on each side, so that at the placer's target density they spread over most of the region.
-- A cell that is not sequential and whose outputs mainly drive one window's group joins that group: after global placement, after its repair, after the clock tree and after the hold repair, following a buffer tree up to four levels to its root. The windows' clock leaves join so and are padded by 4 sites.
+- A region's own cells are padded by 8 sites on each side, so that at the placer's target density of 0.50 they spread over most of the region (about 250 um2 of window cells, padded to about 490 um2, cover some 980 um2 at that density). At a density of 0.7 they would cover about 700 um2 and run near twice the mean (DR-27).
+- A cell that is not sequential and whose outputs mainly drive one window's group joins that group: after global placement, after its repair, after the clock tree and after the hold repair, following a buffer tree up to four levels to its root. The windows' clock leaves join so and are padded by 4 sites. Clock gates are sequential cells and do not join. The cells that join after the hold repair are only legalized there; the routed stages' repairs and the sign-off time them where they stand (DR-29).
 - The shift logic that feeds both windows, three levels ahead of their registers, and the extractor's lane registers with the field multiplexers ahead of them, are padded by 4 sites on each side.
-- With the windows spread, a scan enable leaf read 0.370 ns against the 0.32 ns limit, so the tree stage repairs the scan enable and test mode trees with their ports free of case analysis.
+- With the windows spread, a scan enable leaf read 0.370 ns against the 0.32 ns limit (Hot spots 3, layout C), so the tree stage repairs the limits of the scan enable and test mode trees with their ports free of case analysis. The case analysis is set again right after that repair, before any timing or hold repair, and the trees are held from then on (DR-28).
 
 Two top bins were over too, both of repeaters of the long buses:
 
-- The vertical channel's vector repeaters of a west-column partition stood at one height, halfway between the partition's pins and the merge registers that they feed, and the repair buffers behind them with them: 2.54 times the mean in one bin. They now spread in the order of their pins over the middle half of that climb. Each wire's length stays the same.
-- A passing wire over the east strip crosses no partition, but its repeaters stood at the channels' heights among the merge's cells: 23 in one bin at 2.19 times the mean. Those bits spread their repeaters over 80 um about each channel, in the order of their pins.
+- The vertical channel's vector repeaters of a west-column partition stood at one height, halfway between the partition's pins and the merge registers that they feed, and the repair buffers behind them with them: 2.54 times the mean in one bin (Top routing 4, run 8). They now spread in the order of their pins over the middle half of that climb. Each wire's length stays the same, since each repeater stays between its pin's height and its loads' (DR-30).
+- A passing wire over the east strip crosses no partition, but its repeaters stood at the channels' heights among the merge's cells: 23 in one bin at 2.19 times the mean (Top routing 4, run 8). Those bits spread their repeaters over 80 um about each channel, in the order of their pins and by the same offset in both channels, so the middle segment keeps its length and the outer two change by at most 40 um (DR-31).
 
 Two earlier attempts, with padding alone, are recorded in Hot spots 1, the 640 um2 regions in Hot spots 2, and the first layouts with 1,260 um2 regions in Hot spots 3. With all of the above the flat check read no bin over twice the mean, worst 1.90 (Hot spots 4, estimates on the SRAMs' stated currents). The bins of this placement are to be confirmed by the release run.
 
