@@ -490,3 +490,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - -
      - 9,378 um2 of cells; flat hot spots none over, worst 1.90; flat timing met; top mean -4.4 / -2.5 ps
      - ``hot-spots-4.rst``, ``top-route-4.rst``
+   * - make-signoff-3 (release run)
+     - ``faaec7a``
+     - both, from a clean checkout
+     - ``make signoff``, 87 minutes, then ``signoff run --release`` at each level
+     - +1.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route)
+     - 0
+     - 19 steps pass; both levels SIGNOFF PASS, also with ``--release``; the layouts of hot-spots-4 and top-route-4 run 10
+     - ``make-signoff-3.rst``; pictures ``prs_*-final.png``, ``prs_cluster-units.png``, ``ir-VDD.png``, ``ir-VSS.png``
