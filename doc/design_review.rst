@@ -25,7 +25,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Each partition sends about 390 vector wires out of its south edge, and a 12 um channel has 437 tracks on M4 and M6. The channel east of a row's east partition would need about 780 (180%), and the south strip about 780 of its 509 beside ``pass_in``.
      - critical
      - The vectors rise to M6 at their pins and run east over the partition rows, 905 of 1,531 M6 tracks over a west partition (59%) and 782 over an east one (51%) before straps. Straps stay under a tenth of the tracks. Four beats of 192 bits are the fallback.
-     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. With the east strip at 30 um, Top routing 3 ends 1 to 5 tracks over, and Top routing 4 none in runs 2 and 3, one track in runs 4 to 7 and five in run 8 (``runs/top-route-4.rst``).
+     - Global route of the top with the partition abstracts and the final grid, with the M6 use reported for each row (``runs/top-route-1.rst``: 5% to 41.5% of the 1,531 tracks over a partition). It ends with an overflow of 18 tracks in the east strip, which the detailed route closes with no marker, so the finding stays open until global routing ends with none. Top routing 2 ends with the same 18 tracks on the same east-strip edges. With the east strip at 30 um, Top routing 3 ends 1 to 5 tracks over, and Top routing 4 none in runs 2 and 3, one track in runs 4 to 7, five in run 8, two in run 9 and three in run 10, the release layout (``runs/top-route-4.rst``).
      - open
    * - DR-3
      - Port 0 takes an 11-state packet (Ethernet, eight MPLS labels, IPv4, TCP) in one context and five 2-state packets in the other. The short packets finish first, and ``vec_*`` carries no tag, so downstream pairs vectors with the wrong packets.
@@ -115,8 +115,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The top's tree took each partition clock pin's insertion delay from the partition view, which gives the latest register. With 35 ps of skew inside a partition its mean register arrives some 17 ps earlier, and flat timing counts port budgets from the mean of all registers, mostly the partitions'. The top's registers therefore launch late, and ``hdrN_ready`` and ``cfg_out_data`` miss flat by 42.3 ps at SS (Top routing 2). Balancing the top to the latest register again repeats the miss.
      - major
      - The top balances each partition pin to the partition's mean register arrival. The partition reports its register arrivals at its finish, at SS and FF, and the tree builder reads copies of the partition views shortened to that mean. The flat skew script reports the top's mean against the flat mean and fails beyond 5 ps. It reads +32.0 ps on the layouts of Top routing 2.
-     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lay +16.1 ps from the flat mean at SS (+32.0 before), and the partition's own report put its mean about 9 ps later than flat timing found it. On Top routing 4, run 7, with the partition's mean reported behind the pin's actual driver and the pins aimed 10 ps after the top: -0.2 ps at SS and -10.8 ps at FF, because the top's tree speeds up more at FF than the partitions'; on run 8 -3.9 ps and -5.6 ps. Flat timing of the functional mode meets at SS and FF on both. Open at FF.
-     - open
+     - ``make flat-skew`` and ``make flat-timing`` on Top routing 3, run 3: the top's mean lay +16.1 ps from the flat mean at SS (+32.0 before), and the partition's own report put its mean about 9 ps later than flat timing found it. On Top routing 4, run 7, with the partition's mean reported behind the pin's actual driver and the pins aimed 10 ps after the top: -0.2 ps at SS and -10.8 ps at FF, because the top's tree speeds up more at FF than the partitions'; on run 8 -3.9 ps and -5.6 ps. With a delay cell chosen per partition pin and the pins aimed 5 ps after the top: -0.3 and -3.0 ps on run 9, and -4.4 and -2.5 ps on run 10, where flat timing meets in both modes at SS and FF (``runs/top-route-4.rst``, ``runs/make-signoff-3.rst``).
+     - closed
    * - DR-18
      - One output gate and one skid gate clocked the whole vector, each at the root of a 300 ps subtree along the east strip, and ``vec_ready`` missed their enables by 44 ps at sign-off (Top routing 2). Registering ``vec_ready`` breaks the port instead. The merge learns of a transfer a cycle late, so it offers the taken vector again, or drops ``vec_valid`` for a cycle after each transfer (500 Mpps against 893), or selects all 776 output bits from the ready register across the strip within the same budget that already missed.
      - major
@@ -139,8 +139,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - A context-window region of 640 um2 holds one window's 512 scan flops (184 um2) and its byte multiplexers, so it is at least 29% full against an even 33% before, while the row mean falls to 0.91 of the old figure over the larger core. Worked through from the old 3.09, the region's bins still read about 3.0 times the mean, not the 1.5 times the plan gave.
      - critical
      - The regions are sized from power per cell area, not from power alone: about 1,260 um2 a window for 1.5 times the mean, with the density inside the region held down. Until then the plan's 1.5 times is an intent, and the figure that counts is the flat hot-spot check.
-     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.66 in the top's vertical channel (``runs/hot-spots-2.rst``). Regions of 1,260 um2 with their drivers joined to them, laid out on a trial copy of the partition, left 2 partition bins over (worst 2.24) and 4 in all; not adopted (``runs/hot-spots-3.rst``).
-     - open
+     - The flat hot-spot check on Partition route 2 and Top routing 3: 14 bins over, worst 2.35 on a region and 2.66 in the top's vertical channel (``runs/hot-spots-2.rst``). Regions of 1,260 um2 with their drivers joined to them, laid out on a trial copy of the partition, left 2 partition bins over (worst 2.24) and 4 in all; not adopted (``runs/hot-spots-3.rst``). Adopted with eight sites of padding and the top's bus repeaters spread: no bin over, worst 1.90 (``runs/hot-spots-4.rst``, and the release run ``runs/make-signoff-3.rst``). The margin is small (DR-27).
+     - closed
    * - DR-22
      - On the new die the top alone still drops more than its 2.1% share: scaled from 2.55% and 2.57% on 63 bumps to 72 bumps it reads about 2.23% to 2.29%, and the sum with the partition's 0.16% exceeds 2.4%.
      - major
@@ -175,7 +175,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - Whether padding spreads a window over its region depends on the placer's target density, which the plan did not give. About 250 um2 of window cells, padded by 8 sites to about 490 um2, cover some 700 um2 at a density of 0.7 and with their drivers run near 1.97 times the mean; the measured worst bin, 1.90, is only 5% under the limit.
      - major
      - The plan states the partition's target density (0.50), at which the padded cells cover about 980 um2 of the 1,260 um2 region.
-     - The flat hot-spot check on the layouts of Hot spots 4: no bin over, worst 1.90 at the east end of a context-0 region (``runs/hot-spots-4.rst``), and on the release run's layouts (``runs/make-signoff-3.rst``). No bad case with a denser placement was made, and the region's own fill was not reported.
+     - The flat hot-spot check on the layouts of Hot spots 4: no bin over, worst 1.90 in ``u_partition3`` at (71.4, 35.3) um in the partition, beside the north-east corner of its context-0 region (``runs/hot-spots-4.rst``), and the same on the release run's layouts (``runs/make-signoff-3.rst``). No bad case with a denser placement was made, and the region's own fill was not reported.
      - open
    * - DR-28
      - Case analysis is lifted from ``scan_en`` (about 7,070 SE pins) and ``test_mode`` for the repair of their trees; if it stayed lifted through timing and hold repair, the flow would pad paths that sign-off holds constant.

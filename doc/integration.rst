@@ -3,7 +3,7 @@ Integration notes of the parser cluster
 
 The parser cluster (``prs_cluster``) is a hard block in ASAP7 that parses the headers of six 100GbE ports at 1.0 GHz. It holds six hardened parser partitions (``prs_partition``) in three rows of two, with the vector merge, the configuration unit, the passing pipe, port buffers and repeaters in the strips and channels around them.
 
-These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the layouts of run top-route-4, run 8 (flow of commit ``e3f662d``) and run partition-route-2 (commit ``8861e90``), and a new layout changes them.
+These notes give what the chip needs to place, connect, clock, test and power the cluster. What is seen at the ports and in the partition registers is specified in "Interface of the parser cluster", and the derivations of the sizes and budgets are in "Plan of the parser cluster". Every figure names the run or the build report it comes from. Layout figures belong to the partition of run hot-spots-4 (flow of commit ``2fbbd5f``) and the top of run top-route-4, run 10 (commit ``a1ead05``), both as rebuilt from a clean checkout of commit ``faaec7a`` by the release run make-signoff-3, and a new layout changes them.
 
 .. list-table::
    :header-rows: 1
@@ -12,8 +12,8 @@ These notes give what the chip needs to place, connect, clock, test and power th
      - ``prs_partition``
      - ``prs_cluster``
    * - run
-     - partition-route-2
-     - top-route-4, run 8
+     - hot-spots-4 (partition), rebuilt by make-signoff-3
+     - top-route-4, run 10, rebuilt by make-signoff-3
    * - die
      - 200.664 x 100.710 um, 20,209 um2
      - 449.334 x 370.170 um, 166,330 um2, 1.21:1
@@ -21,19 +21,19 @@ These notes give what the chip needs to place, connect, clock, test and power th
      -
      - channels of 11.976 um (vertical) and 11.994 um (horizontal)
    * - cells
-     - 32,010 instances (32,006 standard cells and four SRAMs), 24,883 logic cells from synthesis
-     - 60,907 standard cells of the top's own, 9,040 um2 of cell area
+     - 33,651 instances (33,647 standard cells and four SRAMs), 24,883 logic cells from synthesis
+     - 63,402 standard cells of the top's own, 9,378 um2 of cell area
    * - utilization
-     - 47.2% of the core, final
+     - 48.0% of the core, final
      -
    * - SLVT share of the standard cells
-     - 7.8%
-     - 12.0%
+     - 8.5%
+     - 12.7%
    * - sign-off
-     - passes
-     - passes (30 checks, after the recorded cell area was renewed), see "Open items"
+     - passes (29 checks)
+     - passes (30 checks), see "Open items"
 
-The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts) and the SLVT shares from ``make check-targets`` on the same layouts. On the layout of run top-route-4, run 8 it gives 7,309 SLVT cells of 60,907 (12.0%).
+The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts in make-signoff-3) and the SLVT shares from ``make check-targets`` on the same layouts in that run. It gives 2,862 SLVT cells of 33,647 in the partition (8.5%) and 8,032 of 63,402 in the top (12.7%). The channel widths are those that ``make check-targets`` measures on the top's layout.
 
 Hand-off files
 --------------
@@ -63,7 +63,7 @@ The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) fo
 Pins
 ----
 
-All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-4, run 8), at the pin centres. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
+All signal pins of the cluster lie on the die edge, on the layers and at the pitches below. The figures are read off the PINS section of ``build/prs_cluster/6_final.def`` (run top-route-4, run 10, as rebuilt by make-signoff-3), at the pin centres, and are the same as on run 8. The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Each port's windows face the row of its partition, so port N should be fed from 
 
 ``vec_ready`` enables the merge's output and skid clock gates, one pair for each of its eight data slices. The gates stand in the east strip, within 13 um of the edge that holds the pin, so only their clock wires cross the strip.
 
-The partition's pins matter only inside the cluster. They are read off ``build/prs_partition/6_final.def`` (run partition-route-2).
+The partition's pins matter only inside the cluster. They are read off ``build/prs_partition/6_final.def`` (run hot-spots-4, as rebuilt by make-signoff-3) and are the same as on run partition-route-2.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ Clocks
 
 Uncertainty is 30 ps for setup and 8 ps for hold. No data crosses between the two clocks, and the only asynchronous inputs are the two resets.
 
-The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt``, on the layouts of run top-route-4, run 8). ``make flat-skew`` times SS and FF only.
+The insertion delay is the arrival of an edge at the registers after it reaches the clock pin. For ``core_clk`` it is taken flat over the top's and all partitions' registers by ``make flat-skew`` (``build/flat/skew-SS.txt`` and ``skew-FF.txt`` of make-signoff-3, on the layouts of run hot-spots-4 and run top-route-4, run 10). ``make flat-skew`` times SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -203,35 +203,35 @@ The insertion delay is the arrival of an edge at the registers after it reaches 
      - SS
      - FF
    * - earliest register (ps)
-     - 715.4
-     - 390.1
+     - 685.7
+     - 364.5
    * - latest register (ps)
-     - 772.9
-     - 432.1
+     - 750.4
+     - 421.7
    * - mean (ps)
-     - 741.5
-     - 406.7
+     - 719.2
+     - 391.9
    * - skew, against the specification's 100 ps
-     - 57.4
-     - 42.0
+     - 64.7
+     - 57.2
    * - mean of the top's own 6,743 registers (ps)
-     - 737.6
-     - 401.1
+     - 714.7
+     - 389.4
    * - the top's mean against the flat mean, aimed at within 5 ps
-     - -3.9
-     - -5.6
+     - -4.4
+     - -2.5
    * - partition clock pins (ps)
-     - 383.3 to 391.8
-     - 208.6 to 217.6
+     - 308.4 to 317.3
+     - 168.3 to 182.1
 
-Inside a partition, its timing views give the clock tree from the ``core_clk`` pin to its registers as 322.8 to 392.3 ps at SS, 231.5 to 281.0 ps at TT and 178.3 to 216.8 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge at zero input slew, ``build/prs_partition/abstract/*.lib`` of run partition-route-2).
+Inside a partition, its timing views give the clock tree from the ``core_clk`` pin to its registers as 376.3 to 438.2 ps at SS, 264.4 to 314.4 ps at TT and 199.5 to 242.6 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge at zero input slew, ``build/prs_partition/abstract/*.lib`` of run hot-spots-4 as rebuilt by make-signoff-3).
 
-At the ports, every register of ``bus_clk`` lies within 11.4 ps of that clock's mean arrival at SS and 7.0 ps at FF, against 47.6 ps, and every port register of ``core_clk`` within 17.0 ps and 8.8 ps, against 50 ps (``port_skew`` in ``build/so_cluster_full/report.json``, run top-route-4, run 8). The top's own timing views were not written for this layout, so the range of their clock tree paths is not given here.
+At the ports in the functional mode, every register of ``bus_clk`` lies within 18.0 ps of that clock's mean arrival at SS and 12.6 ps at FF, against 47.6 ps, and every port register of ``core_clk`` within 30.8 ps and 26.2 ps, against 50 ps (``port_skew`` in the clock check of ``build/so_cluster_full/report.json``, run top-route-4, run 10 in make-signoff-3). The top's own timing views of the same run (``build/prs_cluster/abstract/*.lib``) give the clock tree paths, on the same terms as the partition's, as 664.6 to 751.2 ps at SS, 468.2 to 543.9 ps at TT and 354.8 to 422.9 ps at FF for ``core_clk``, and 512.2 to 549.8 ps, 366.0 to 395.7 ps and 279.8 to 307.2 ps for ``bus_clk``.
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 741 ps after the edge at the ``core_clk`` pin at SS, 528 ps at TT and 405 ps at FF, and 539, 388 and 301 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-4, run 8). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
+The budgets count from the mean clock arrival at the top's own registers. The constraints take as reference the register whose arrival lies nearest that mean at every corner, so an input budget of 450 ps means that the input must be stable at the pin 450 ps after the edge reaches that register. Sign-off puts the mean 720 ps after the edge at the ``core_clk`` pin at SS, 515 ps at TT and 396 ps at FF, and 560, 400 and 308 ps for ``bus_clk`` (``clock_arrival_*`` in ``build/so_cluster_full/report.json``, run top-route-4, run 10 in make-signoff-3). The chip's clock must reach the cluster's pins that much ahead of the registers that talk to it, or the chip's budget must allow for the difference.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Each reset acts on its own domain alone and goes through a synchronizer of two f
      - after the release
    * - ``core_rst_n``
      - ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0 from the moment the pin falls, even with the clock stopped. Contexts, queues, vectors, configuration packets and partition registers are cleared, and the table contents become undefined. The passing bus keeps running.
-     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 8 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
+     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 10 in make-signoff-3 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
    * - ``bus_rst_n``
      - The two passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after the pin falls. The core domain keeps parsing.
      - The word on ``pass_in`` at the third rising edge of ``bus_clk`` after the pin rises is the first that is passed on, and it appears on ``pass_out`` after the fourth.
@@ -318,14 +318,14 @@ Memory BIST
 
 Each partition marches its four SRAMs on a BIST start command (opcode 5) to that partition. The reply comes when the command is accepted. The partition clears ``enable``, stops accepting windows, parses the windows that it holds, and then runs the march given in "BIST" of the interface specification. Software polls register ``BIST`` (0x02) until ``done`` is set and then reads ``fail`` and, on a fail, the failing SRAM and address. During the BIST, table accesses, register writes and a second start to that partition get ``BUSY``. At the end the tables hold zeros and ``enable`` is 0, so software reloads the tables before it sets ``enable``.
 
-The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 8 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
+The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 10 in make-signoff-3 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
 
 The BIST also runs on the final netlists, at the cluster level and through configuration packets as software would send them::
 
     scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
         --partition-netlist build/prs_partition/6_final.v
 
-It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of run top-route-4, run 8 and run partition-route-2 both cases passed. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases.
+It runs a healthy cluster and a case with faulty SRAMs in four partitions, and each case fails unless every fault that it names reached an SRAM model. On the netlists of make-signoff-3 (run hot-spots-4 and run top-route-4, run 10) both cases passed. ``--netlist build/prs_partition/6_final.v`` runs the partition's netlist alone with a healthy case and 11 fault cases, and all 12 passed on the same partition netlist in that run.
 
 Scan
 ----
@@ -352,7 +352,7 @@ Every flop is on a scan chain except the four of the two reset synchronizers. Ea
      - ``bus_clk``
      - 362 or 363
 
-The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv``, runs partition-route-2 and top-route-4, run 8), and all stay under the specification's 400 flops. The top's list of run 8 is the same file as that of run 7. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. ``make scan-shift`` passes on the final netlists of run partition-route-2 and run top-route-4, run 8 (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives.
+The lengths come from the chain lists that the flow writes when it stitches the chains (``build/prs_partition/scan/chains.tsv`` and ``build/prs_cluster/scan/chains.tsv`` of make-signoff-3, runs hot-spots-4 and top-route-4, run 10), and all stay under the specification's 400 flops. The platform's scan flop has an inverted output only, so a chain may invert, and the lists give each chain's inversion. In the partition the chains of 283 flops invert and those of 284 do not. In the top the ``core_clk`` chains of 397 flops and the ``bus_clk`` chains of 363 invert. ``make scan-shift`` passes on the final netlists of the same run (24 of 24 chains in the partition, 164 of 164 in the cluster), with every chain of the length and inversion that its list gives.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +388,11 @@ Power is taken at SS with the activity of the bench run ``test=virus`` (see "Run
      - power at the virus workload, estimate (mW)
      - run
    * - ``prs_partition``
-     - 36.64, of which 27.38 in its SRAMs
-     - partition-route-2 (``build/so_partition_full/report.json``)
+     - 37.13, of which 27.39 in its SRAMs
+     - hot-spots-4 in make-signoff-3 (``build/so_partition_full/report.json``)
    * - ``prs_cluster``, whole
-     - 248.60, the six partitions at 36.64 each and 28.78 in the top's own cells
-     - top-route-4, run 8 (``build/so_cluster_full/report.json``)
+     - 252.17, the six partitions at 37.13 each and 29.39 in the top's own cells
+     - top-route-4, run 10 in make-signoff-3 (``build/so_cluster_full/report.json``)
 
 The specification allows 3% of static drop on each rail at 1.25 times the virus power, analyzed flat through the partitions. The share of each level at the virus power is 0.3% for the partition and 2.1% for the top.
 
@@ -403,24 +403,24 @@ The specification allows 3% of static drop on each rail at 1.25 times the virus 
      - result (estimate)
      - limit
      - source
-   * - flat, both levels, 1.25 times the virus power (310.8 mW) at 0.63 V
-     - VDD 13.32 mV (2.11%), VSS 13.55 mV (2.15%), worst at action SRAM pins of ``u_partition2``. The top's own area reads 10.41 mV and 11.78 mV.
+   * - flat, both levels, 1.25 times the virus power (315.2 mW) at 0.63 V
+     - VDD 13.45 mV (2.13%), VSS 13.68 mV (2.17%), worst at action SRAM pins of ``u_partition2``. The top's own area reads 9.54 mV and 13.09 mV.
      - 3%
-     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run top-route-4, run 8
+     - ``make flat-ir``, ``build/ir/flat_ir.rpt``, layouts of run hot-spots-4 and run top-route-4, run 10 in make-signoff-3
    * - the top alone, virus power, in the sign-off's model
-     - VDD 1.65%, VSS 1.77%, both at the middle row of ``u_partition2``
+     - VDD 1.68%, VSS 1.80%, both at the middle row of ``u_partition2``
      - 2.1%
-     - run top-route-4, run 8 (``ir`` in ``build/so_cluster_full/report.json``)
+     - run top-route-4, run 10 in make-signoff-3 (``ir`` in ``build/so_cluster_full/report.json``)
    * - the partition alone, virus power
-     - VDD 0.153%, VSS 0.164%
+     - VDD 0.147%, VSS 0.243%
      - 0.3%
-     - run partition-route-2 (``ir`` in ``build/so_partition_full/report.json``)
+     - run hot-spots-4 in make-signoff-3 (``ir`` in ``build/so_partition_full/report.json``)
    * - hot spots, 20 x 20 um bins at 1.25 times the virus power
-     - 15 bins over twice the mean density of the rows (0.80 W/mm2), worst 2.54 in the top's vertical channel at (200 to 220, 80 to 100) um, where run hot-spots-2 found the channel repeaters of the west column's vectors. The worst bin in a partition reads 2.37, over a context-window region of ``u_partition1``.
+     - no bin over twice the mean density of the rows (0.83 W/mm2), worst 1.90 at (280 to 300, 160 to 180) um in ``u_partition3``, (71.4, 35.3) um in the partition. The bin of the top's vertical channel at (200 to 220, 80 to 100) um, which read 2.54 on run top-route-4, run 8, reads 1.18, and the worst bin that lies wholly in the top's own area reads 1.77, at (200 to 220, 360 to 380) um (``build/ir/hot_spots.tsv``).
      - 2
-     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run top-route-4, run 8
+     - ``make hot-spots``, ``build/ir/hot_spots.rpt``, layouts of run hot-spots-4 and run top-route-4, run 10 in make-signoff-3
 
-The sign-off's drop of the top alone draws each partition's whole current at one node in the middle of the partition and ties it along a single row to the partition's thin M5 pin straps. On the layout of run top-route-2, 53% of its figure lay in those straps and not in the top's grid (run top-ir-1). The top's grid therefore has two M6 pairs, VSS and VDD interleaved, across the middle of each partition row ("Power and IR drop" in the plan), and the top alone now stays within its share. The flat analysis runs in the sign-off's solver with the sign-off's resistances and bumps. Loaded as the sign-off loads the top, it gave the sign-off's voltages within 1 uV on every pin of that layout (run top-ir-1). It draws every cell's current where the cell stands, and it is the figure that the 3% limit is checked against.
+The sign-off's drop of the top alone draws each partition's whole current at one node in the middle of the partition and ties it along a single row to the partition's thin M5 pin straps. On the layout of run top-route-2, 53% of its figure lay in those straps and not in the top's grid (run top-ir-1). The top's grid therefore has two M6 pairs, VSS and VDD interleaved, across the middle of each partition row ("Power and IR drop" in the plan), and the top alone now stays within its share. The flat analysis runs in the sign-off's solver with the sign-off's resistances and bumps. Loaded as the sign-off loads the top, it gave the sign-off's voltages within 1 uV on every pin of that layout (run top-ir-1). On the layout of run top-route-4, run 10 the same load (``make flat-ir-reconcile`` in make-signoff-3, ``build/ir/reconcile/reconcile.rpt``) reads 10.56 mV (1.677%) on VDD and 11.32 mV (1.796%) on VSS at the sink of ``u_partition2``, against the sign-off's 1.6765% and 1.7962%, and 2.38 mV (22.5%) and 2.94 mV (25.9%) of these lie in the partition's M5 pin straps (estimates). It draws every cell's current where the cell stands, and it is the figure that the 3% limit is checked against.
 
 Running the virus workload
 --------------------------
@@ -439,15 +439,15 @@ The activity is written as SAIF by cell pin into ``build/virus/``:
      - cell pins annotated
    * - ``partition.saif``
      - ``prs_tb/dut/u_partition0``
-     - 142,084 of ``prs_partition``, none left out
+     - 145,441 of ``prs_partition``, none left out
    * - ``cluster.saif``
      - ``prs_tb/dut``
-     - 1,015,810 of ``prs_cluster`` with its partitions, none left out
+     - 1,040,369 of ``prs_cluster`` with its partitions, none left out
    * - ``rtl.saif``
      - ``prs_tb/dut``
      - by net, for the RTL
 
-The whole target takes about 2 minutes. On the netlists of run partition-route-2 and run top-route-3, run 3 it took 124 s, of which 38 s for the partition's netlist and 84 s for the cluster's. It was not run again on the netlists of run top-route-4, runs 7 and 8, so the pin counts above are those of run top-route-3, run 3. ``make virus-cases`` holds the bad inputs on which the target must fail: a partition netlist with one output bit inverted, activity by net as the simulator writes it, and activity with a net left out.
+The whole target takes about 2 minutes. In make-signoff-3, on the netlists of run hot-spots-4 and run top-route-4, run 10, it passed in 97 s, of which 33 s for the partition's netlist and 61 s for the cluster's, and the pin counts above are those of that run (``build/virus/partition.read.log`` and ``cluster.read.log``). ``make virus-cases`` holds the bad inputs on which the target must fail: a partition netlist with one output bit inverted, activity by net as the simulator writes it, and activity with a net left out.
 
 Estimates
 ---------
@@ -461,7 +461,15 @@ The following figures are estimates:
 Open items
 ----------
 
-Both levels pass the sign-off command. The partition gives SIGNOFF PASS in run partition-route-2, with setup +25.2 ps at SS and hold +6.2 ps at FF. The cluster gives SIGNOFF PASS with 30 checks in run top-route-4, run 8, with setup +2.2 ps at SS, hold +7.0 ps at FF and a drop of 1.65% on VDD and 1.77% on VSS at ``u_partition2`` against 2.1% (estimates). Its first whole run failed only the record check, on the cell area (9,040.5 um2 against the 9,517.1 um2 recorded from run 7), and passed once the figure was recorded again. The project's own checks below stay open in ``signoff/pending``, so the cluster has no release. The last ``make signoff`` from a clean checkout was of the layout before run 8 (run 7, commit ``ede13e1``).
+Both levels pass the sign-off command in the release run make-signoff-3, a clean ``make signoff`` of commit ``faaec7a`` in which all 19 steps passed. The partition gives SIGNOFF PASS with 29 checks on the layout of run hot-spots-4, with setup +1.9 ps at SS and hold +9.7 ps at FF. The cluster gives SIGNOFF PASS with 30 checks on the layout of run top-route-4, run 10, with setup +9.2 ps at SS, hold +6.7 ps at FF and a drop of 1.68% on VDD and 1.80% on VSS at ``u_partition2`` against 2.1% (estimates). ``make signoff`` runs the sign-off without the release bars; ``signoff run --release`` on the same build then gave SIGNOFF PASS at both levels (29 checks for the partition in 834 s, 30 for the cluster in 2,050 s).
+
+The project's own checks that stayed open on run top-route-4, run 8 pass in the same run, and ``signoff/pending`` is empty at commit ``faaec7a``:
+
+- flat timing (``make flat-timing``) is met in both modes at SS and FF, with a worst setup slack of +6.7 ps (functional mode at SS, in the top's own registers) and a worst hold slack of +7.8 ps at FF. Hold in the shift mode at FF, which missed by up to 4.5 ps at three scan inputs on run 8, is now met as well.
+- the top's own registers are clocked 4.4 ps before the flat mean at SS and 2.5 ps before it at FF, within 5 ps (``make flat-skew``, ``build/flat/skew-SS.txt`` and ``skew-FF.txt``).
+- no hot-spot bin lies over twice the mean, and the worst reads 1.90, as on the trial layouts of run hot-spots-4 (``make hot-spots``, estimate).
+
+The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -469,15 +477,14 @@ Both levels pass the sign-off command. The partition gives SIGNOFF PASS in run p
    * - item
      - figure
      - run
-   * - hot spots
-     - 15 bins over twice the mean, worst 2.54 (estimate)
-     - top-route-4, run 8, ``make hot-spots``
-   * - flat timing
-     - hold in the shift mode at FF misses by up to 4.5 ps at 3 endpoints, from ``scan_in[97]``, ``scan_in[141]`` and ``scan_in[117]`` into ``u_partition4`` and ``u_partition5``. The partition's timing views are written in the functional mode and carry no check at their scan inputs, so the top's own timing does not see these paths. Every other path is met at SS and FF in both modes.
-     - top-route-4, run 8, ``make flat-timing``
-   * - clock balance between the levels
-     - the top's own registers are clocked 5.6 ps before the flat mean at FF, against 5 ps, because the top's tree speeds up more from SS to FF than the partitions'. At SS they are 3.9 ps before it.
-     - top-route-4, run 8, ``make flat-skew``
    * - global route overflow
-     - the global route ends 5 tracks over on 5 gcell edges, and 8 on 8 after the repair's reroute. The detailed route closes them with no marker, but the item DR-2 of "Design review of the parser cluster" stays open until the global route ends with none.
-     - top-route-4, run 8
+     - the global route ends 3 tracks over on 3 gcell edges on its last pass. After the repair's reroute the log reports 5 gcell edges over their adjusted capacity by 5 tracks, all with free tracks. The detailed route closes them with no marker, but the item DR-2 of "Design review of the parser cluster" stays open until the global route ends with none.
+     - top-route-4, run 10 in make-signoff-3, ``build/prs_cluster/logs/5_route.log``
+   * - hot-spot density margin
+     - the worst bin, 1.90 times the mean, is only about 5% under the limit of 2, and no bad case with a denser placement was made. The item DR-27 of "Design review of the parser cluster" stays open.
+     - hot-spots-4 in make-signoff-3, ``make hot-spots`` (estimate)
+   * - floorplan check of the context-window regions
+     - ``make check-floorplan`` does not check the place, size and exclusivity of the regions, and the old region of 640 um2 would pass it. It passes on the partition of make-signoff-3 without looking at them. The item DR-32 of "Design review of the parser cluster" stays open.
+     - hot-spots-4 in make-signoff-3, ``make check-floorplan``
+
+``make signoff`` does not run the bad-input targets ``make virus-cases``, ``make flat-ir-cases`` and ``make hot-spots-cases``, so make-signoff-3 did not run them on these layouts.

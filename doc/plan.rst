@@ -671,7 +671,7 @@ Two top bins were over too, both of repeaters of the long buses:
 - The vertical channel's vector repeaters of a west-column partition stood at one height, halfway between the partition's pins and the merge registers that they feed, and the repair buffers behind them with them: 2.54 times the mean in one bin (Top routing 4, run 8). They now spread in the order of their pins over the middle half of that climb. Each wire's length stays the same, since each repeater stays between its pin's height and its loads' (DR-30).
 - A passing wire over the east strip crosses no partition, but its repeaters stood at the channels' heights among the merge's cells: 23 in one bin at 2.19 times the mean (Top routing 4, run 8). Those bits spread their repeaters over 80 um about each channel, in the order of their pins and by the same offset in both channels, so the middle segment keeps its length and the outer two change by at most 40 um (DR-31).
 
-Two earlier attempts, with padding alone, are recorded in Hot spots 1, the 640 um2 regions in Hot spots 2, and the first layouts with 1,260 um2 regions in Hot spots 3. With all of the above the flat check read no bin over twice the mean, worst 1.90 (Hot spots 4, estimates on the SRAMs' stated currents). The bins of this placement are to be confirmed by the release run.
+Two earlier attempts, with padding alone, are recorded in Hot spots 1, the 640 um2 regions in Hot spots 2, and the first layouts with 1,260 um2 regions in Hot spots 3. With all of the above the flat check read no bin over twice the mean, worst 1.90 (Hot spots 4, estimates on the SRAMs' stated currents). The release run (make signoff 3) reads the same: no bin over, worst 1.90.
 
 Verification
 ------------
@@ -725,7 +725,7 @@ Short scripts of the project cover what the sign-off command does not:
 
 The rest is the ``signoff`` command, configured in ``signoff/`` for each level and run on the partition first and then on the top. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at both corners with extracted parasitics, port budgets and skew, electrical limits, the layout, the grid and its static drop, DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs the command and those scripts. CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at each level, the project's own function tests with their bad inputs, the flow of the partition through global placement with ``signoff run --early`` at each level, and the floorplan check.
 
-On the final netlists and layouts of Partition route 2 and Top routing 3 we ran the sign-off command whole at each level, the floorplan and target checks, the scan shift through every chain at both levels, both BIST runs, the four-state run, the virus workload, flat timing and skew at SS and FF in both modes, the flat drop and its check against the top's sign-off model, and the hot-spot check. Gate-level simulation of the bench runs on the netlists is the sign-off's own. No timing simulation with delays was run, and no ATPG.
+On the final netlists and layouts of the release run (make signoff 3, commit ``faaec7a``: the partition of Hot spots 4 and Top routing 4, run 10) we ran the sign-off command whole at each level and again with its release bars, the floorplan and target checks, the scan shift through every chain at both levels, both BIST runs, the four-state run, the virus workload, flat timing and skew at SS and FF in both modes, the flat drop and its check against the top's sign-off model, and the hot-spot check. Gate-level simulation of the bench runs on the netlists is the sign-off's own. No timing simulation with delays was run, and no ATPG.
 
 The findings of the design review and the test or run that covers each are kept in "Design review of the parser cluster".
 
