@@ -64,6 +64,120 @@ Release runs
     SIGNOFF PASS prs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (834 s)
     SIGNOFF PASS prs_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults              (2,050 s)
 
+Checks of the release runs
+--------------------------
+
+Each check of ``signoff run --release`` with its verdict and the seconds that the run's ``report.json`` gives for it (the command runs its checks side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - prs_partition
+     - prs_cluster
+   * - ``lock``
+     - PASS, 0 s
+     - PASS, 0 s
+   * - ``design``
+     - PASS, 68 s
+     - PASS, 70 s
+   * - ``bench``
+     - PASS, 216 s
+     - PASS, 92 s
+   * - ``coverage``
+     - PASS, 313 s
+     - PASS, 108 s
+   * - ``mutants``
+     - PASS, 676 s
+     - PASS, 1433 s
+   * - ``gatesim``
+     - PASS, 593 s
+     - PASS, 371 s
+   * - ``size``
+     - PASS, 35 s
+     - PASS, 34 s
+   * - ``equiv``
+     - PASS, 82 s
+     - PASS, 86 s
+   * - ``rtl``
+     - PASS, 102 s
+     - PASS, 106 s
+   * - ``structure``
+     - PASS, 40 s
+     - PASS, 42 s
+   * - ``crossings``
+     - PASS, 93 s
+     - PASS, 94 s
+   * - ``frozen``
+     - N/A, 0 s
+     - N/A, 0 s
+   * - ``placement``
+     - PASS, 26 s
+     - PASS, 39 s
+   * - ``macros``
+     - PASS, 102 s
+     - PASS, 415 s
+   * - ``grid``
+     - PASS, 37 s
+     - PASS, 225 s
+   * - ``routing``
+     - PASS, 591 s
+     - PASS, 930 s
+   * - ``antenna``
+     - N/A, 16 s
+     - N/A, 22 s
+   * - ``power``
+     - PASS, 728 s
+     - PASS, 552 s
+   * - ``ir``
+     - PASS, 777 s
+     - PASS, 986 s
+   * - ``drc``
+     - PASS, 616 s
+     - PASS, 1784 s
+   * - ``lvs``
+     - PASS, 173 s
+     - PASS, 704 s
+   * - ``corners``
+     - PASS, 234 s
+     - PASS, 371 s
+   * - ``parasitics``
+     - PASS, 234 s
+     - PASS, 354 s
+   * - ``slack``
+     - PASS, 234 s
+     - PASS, 371 s
+   * - ``clocks``
+     - PASS, 829 s
+     - PASS, 2040 s
+   * - ``electrical``
+     - PASS, 228 s
+     - PASS, 368 s
+   * - ``sdc``
+     - PASS, 830 s
+     - PASS, 2045 s
+   * - ``constrained``
+     - PASS, 829 s
+     - PASS, 2041 s
+   * - ``exceptions``
+     - PASS, 829 s
+     - PASS, 2040 s
+   * - ``rebuilt``
+     - N/A, 0 s
+     - N/A, 0 s
+   * - ``levels``
+     - N/A, 0 s
+     - PASS, 0 s
+   * - ``goals``
+     - PASS, 0 s
+     - PASS, 0 s
+   * - ``faults``
+     - N/A, 0 s
+     - N/A, 0 s
+   * - ``record``
+     - PASS, 0 s
+     - PASS, 0 s
+
 Pictures
 --------
 
