@@ -205,8 +205,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The floorplan check does not hold the regions' place, size and exclusivity, and the old 640 um2 region would pass it.
      - minor
      - Extend the floorplan check to the regions, with the old region as its bad input.
-     - Not done.
-     - open
+     - The floorplan check (``scripts/check_floorplan.tcl``, CI step ``partition_floorplan``) holds each fence to its planned place and size within one row, with its window cells and joined drivers inside and no other cell in it. It passes on the release layouts, placed and final (63.00 x 20.00 um from (12.000, 20.321) and (12.000, 60.389) um). Its bad cases (``tests/cases/floorplan_regions.sh``, CI steps ``partition_floorplan_old_region`` and ``partition_floorplan_member_moved``) fail on the 48 x 13.33 um (640 um2) fences and on a context-0 register moved into the context-1 fence.
+     - closed
    * - DR-33
      - The plan put the 640 um2 results in Hot spots 3 in one place and Hot spots 2 in another, and four figures named no run.
      - minor

@@ -40,6 +40,10 @@ proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
 
+# The window cells are found by timing queries, which need the cells' liberty.
+foreach lib [dict get $liberty_files $setup_corner] {
+  read_liberty $lib
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
@@ -158,6 +162,166 @@ foreach sram $srams {
     }
   }
   check $found "room for hold buffers along the pin edge of [$sram getName]"
+}
+
+# CONTEXT WINDOW REGIONS
+# Each window's registers and the multiplexers right ahead of them are selected as the
+# placement selects them, and each must stand in its own fence. A fence's edges may differ
+# from the plan by one row.
+set region_tolerance $row_height
+set region_height [expr {$context_region_area / $context_region_width}]
+set core_south [um [$core yMin]]
+
+proc data_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction == input && name == D"]
+  }
+  return $pins
+}
+
+proc cell_names {cells} {
+  lsort -unique [lmap cell $cells { get_full_name $cell }]
+}
+
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}
+}
+
+proc inside {inst box} {
+  set cell [$inst getBBox]
+  expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}
+}
+
+proc overlaps {inst box} {
+  set cell [$inst getBBox]
+  expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] &&
+        [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}
+}
+
+set window_cells {}
+set window_inputs {}
+set window_cones {}
+foreach context {0 1} {
+  set registers [get_cells -quiet -filter "is_sequential == true" u_window_buffer.g_context\[$context\].*]
+  lappend window_cells [cell_names $registers]
+  if {![llength $registers]} {
+    lappend window_inputs {}
+    lappend window_cones {}
+    continue
+  }
+  lappend window_inputs [cell_names [get_fanin -to [data_pins $registers] -levels 1 -only_cells]]
+  lappend window_cones [cell_names [get_fanin -to [data_pins $registers] -levels 2 -only_cells]]
+}
+set shared_cells {}
+foreach name [lindex $window_cones 0] {
+  set master [[$block findInst $name] getMaster]
+  if {$name in [lindex $window_cones 1] && [$master getType] eq "CORE" && ![$master isSequential]} {
+    lappend shared_cells $name
+  }
+}
+# Members are kept by their names in the database, which escape the brackets.
+set window_members {}
+foreach context {0 1} {
+  set members [lindex $window_cells $context]
+  foreach name [lindex $window_inputs $context] {
+    if {$name ni $shared_cells && $name ni $members} {
+      lappend members $name
+    }
+  }
+  lappend window_members [lmap name $members { [$block findInst $name] getName }]
+}
+
+foreach context {0 1} centre $context_region_centres {
+  set name context_$context
+  set other [expr {1 - $context}]
+  set members [lindex $window_members $context]
+  set registers [llength [lindex $window_cells $context]]
+  check [expr {$registers > 0}] [format "%s: %d sequential window cells and %d multiplexers ahead of them" \
+    $name $registers [expr {[llength $members] - $registers}]]
+
+  set region [$block findRegion $name]
+  set group [$block findGroup $name]
+  if {$region eq "NULL" || $group eq "NULL" || [$group getRegion] ne $region} {
+    check 0 "$name: no fence with a group of that name on it"
+    continue
+  }
+  set boxes [$region getBoundaries]
+  if {[llength $boxes] != 1} {
+    check 0 "$name: fence of [llength $boxes] boxes, planned one"
+    continue
+  }
+  set box [lindex $boxes 0]
+  check [expr {[$region getRegionType] eq "EXCLUSIVE"}] "$name: exclusive fence, found [$region getRegionType]"
+
+  # Place and size
+  set west [um [$box xMin]]
+  set south [um [$box yMin]]
+  set width [um [$box dx]]
+  set height [um [$box dy]]
+  set planned_south [expr {$core_south + $centre * $core_height - $region_height / 2}]
+  check [expr {abs($width - $context_region_width) <= $region_tolerance && abs($height - $region_height) <= $region_tolerance}] \
+    [format "%s: %.2f x %.2f um, %.0f um2, planned %.2f x %.2f um, %.0f um2, within %.2f um" $name \
+      $width $height [expr {$width * $height}] $context_region_width $region_height $context_region_area $region_tolerance]
+  check [expr {abs($west - $context_region_west) <= $region_tolerance && abs($south - $planned_south) <= $region_tolerance}] \
+    [format "%s: from (%.3f, %.3f) um, planned (%.3f, %.3f) um, centred at %.2f of the core height" $name \
+      $west $south $context_region_west $planned_south [expr {($south + $height / 2 - $core_south) / $core_height}]]
+
+  # Members and joined drivers
+  set strays {}
+  set ungrouped {}
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {[$inst getGroup] ne $group} {
+      lappend ungrouped $member
+    }
+    if {![inside $inst $box]} {
+      lappend strays $member
+    }
+  }
+  check [expr {![llength $ungrouped]}] \
+    "$name: [expr {[llength $members] - [llength $ungrouped]}] of [llength $members] window cells in the group [join [lrange $ungrouped 0 4]]"
+  check [expr {![llength $strays]}] \
+    "$name: [expr {[llength $members] - [llength $strays]}] of [llength $members] window cells inside the fence [join [lrange $strays 0 4]]"
+  set drivers 0
+  set group_strays {}
+  foreach inst [$group getInsts] {
+    if {[$inst getName] ni $members} {
+      incr drivers
+      if {![inside $inst $box]} {
+        lappend group_strays [$inst getName]
+      }
+    }
+  }
+  check [expr {($drivers > 0 || $context_driver_passes == 0) && ![llength $group_strays]}] \
+    "$name: $drivers joined drivers, [expr {$drivers - [llength $group_strays]}] inside the fence [join [lrange $group_strays 0 4]]"
+
+  # Exclusivity
+  set other_group [$block findGroup context_$other]
+  set intruders {}
+  foreach member [lindex $window_members $other] {
+    if {[overlaps [$block findInst $member] $box]} {
+      lappend intruders $member
+    }
+  }
+  if {$other_group ne "NULL"} {
+    foreach inst [$other_group getInsts] {
+      if {[overlaps $inst $box]} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+  set intruders [lsort -unique $intruders]
+  check [expr {![llength $intruders]}] "$name: no cell of context_$other inside, [llength $intruders] found [join [lrange $intruders 0 4]]"
+  set foreign {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne $group && [$inst getName] ni $intruders && [logic_cell $inst] && [overlaps $inst $box]} {
+      lappend foreign [$inst getName]
+    }
+  }
+  check [expr {![llength $foreign]}] "$name: no cell from outside the group inside, taps and fill aside, [llength $foreign] found [join [lrange $foreign 0 4]]"
 }
 
 # PINS

@@ -52,6 +52,14 @@ floorplan_action_north() {
     make check-floorplan LEVEL=prs_partition CHECK_STAGE=cases/action_north
 }
 
+# The placed partition with the earlier 640 um2 context regions, or with a window register
+# moved into the other context's region
+floorplan_regions() {
+  local case=$1
+  tests/cases/floorplan_regions.sh build/prs_partition/3_place.def build/prs_partition/cases/$case.def $case &&
+    make check-floorplan LEVEL=prs_partition CHECK_STAGE=cases/$case
+}
+
 signoff_early() {
   local config=$1 input=$2 out=$3
   [[ -f $input ]] || { echo "missing $input"; return 1; }
@@ -86,6 +94,10 @@ step partition_place make place LEVEL=prs_partition THREADS="${THREADS:-8}"
 step partition_equiv make equiv-place LEVEL=prs_partition
 step partition_floorplan make check-floorplan LEVEL=prs_partition
 step partition_floorplan_action_north bad_input 'FAIL gap north of the action column' floorplan_action_north
+step partition_floorplan_old_region bad_input 'FAIL context_[01]: [0-9.]+ x [0-9.]+ um, 640 um2, planned' \
+  floorplan_regions old_region
+step partition_floorplan_member_moved bad_input 'FAIL context_0: [0-9]+ of [0-9]+ window cells inside the fence' \
+  floorplan_regions member_moved
 step partition_scan_shift make scan-shift LEVEL=prs_partition
 step partition_targets make check-targets LEVEL=prs_partition
 step partition_early signoff_early signoff/prs_partition.toml build/prs_partition/3_place.def "$logs/early_partition"
