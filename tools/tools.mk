@@ -14,3 +14,11 @@ EQUIV = tools/equiv.sh
 # Settings of the router's own, which the ECO stages source
 PNR_SETTINGS = tools/pnr_settings.tcl
 export PNR_SETTINGS
+
+# ECO SYNTHESIS
+# The synthesis script reads rtl/ and constraints/ from the folder it runs in, so the ECO's
+# patched copy is synthesized from there, with the release's settings.
+ECO_SYNTH = gatesyn $(CURDIR)/tools/synth.tcl prs_partition $(CURDIR)/$(ECO_DIR)/synth "$(SYNTH_VT)" $(SYNTH_THREADS)
+
+# Commands of the router's own that the ECO stage sources
+ECO_TOOLS = tools/eco.tcl
