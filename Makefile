@@ -128,9 +128,11 @@ equiv-place: place
 # The checks read the placed layout, or another stage's with CHECK_STAGE=6_final.
 CHECK_STAGE ?= 3_place
 CHECK_TARGET = $(if $(filter 6_final,$(CHECK_STAGE)),finish,place)
+# CHECK_DEF names another layout, such as the ECO's.
+CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE).def
 
 check-floorplan: $(CHECK_TARGET)
-	DEF=$(BUILD_DIR)/$(CHECK_STAGE).def $(PNR) scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl
 
 SCAN_ARGS = --level $(LEVEL) --netlist $(BUILD_DIR)/$(CHECK_STAGE).v
 ifeq ($(LEVEL),prs_cluster)
@@ -138,7 +140,7 @@ SCAN_ARGS += --extra $(firstword $(wildcard build/prs_partition/6_final.v) build
 endif
 
 check-targets: $(CHECK_TARGET)
-	DEF=$(BUILD_DIR)/$(CHECK_STAGE).def $(PNR) -threads 1 scripts/check_targets.tcl
+	DEF=$(CHECK_DEF) $(PNR) -threads 1 scripts/check_targets.tcl
 
 scan-shift: $(CHECK_TARGET)
 	ODB=$(BUILD_DIR)/$(CHECK_STAGE).odb VERILOG=$(BUILD_DIR)/$(CHECK_STAGE).v $(PNR) scripts/write_netlist.tcl
@@ -336,3 +338,89 @@ virus:
 virus-cases:
 	tests/cases/virus_bad_inputs.sh build/prs_partition/6_final.v $(VIRUS_DIR)/nets/partition.saif \
 	  $(VIRUS_DIR)/cases
+
+# ECO 1: PROGRAMMABLE STATE LIMIT
+# Release 1.0's sources stay as they are. The ECO's RTL, model and bench changes are patches,
+# applied in order to a copy of the sources, from which the ECO is synthesized and tested.
+# The ECO itself is a stage on the partition's routed release layout, and the top is signed
+# off again on its release layout with the ECO partition's views and GDS.
+ECO = state_limit
+ECO_DIR = build/eco/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/model.patch eco/$(ECO)/bench.patch)
+ECO_PARTITION = $(ECO_DIR)/prs_partition
+ECO_CLUSTER = $(ECO_DIR)/prs_cluster
+ECO_STEP = scripts/eco_stage.sh
+ECO_SCRIPT_INPUTS = $(sort $(wildcard flow/common/* flow/scan/* flow/eco/*)) flow/prs_partition/settings.tcl \
+	constraints/prs_partition.func.sdc
+ECO_ENV = LEVEL=prs_partition BUILD_DIR=build/prs_partition THREADS=$(THREADS) ECO_BUILD_DIR=$(ECO_PARTITION) \
+	ECO_NETLIST=$(ECO_DIR)/synth/netlist.v ECO_CHAINS=$(ECO_PARTITION)/chains.tsv \
+	ECO_NEW_FLOPS=$(ECO_PARTITION)/new_flops.txt ECO_TARGET=$(ECO_PARTITION)/target.v ECO_TOOLS=$(ECO_TOOLS)
+
+.PHONY: eco-sources eco-synth eco-partition eco-views eco-cluster eco-handoff
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb sim constraints designs scripts tools tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "apply $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+
+eco-synth: eco-sources
+	$(ECO_STEP) $(ECO_DIR)/synth/netlist.v $(ECO_DIR)/logs/synth.log $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) \
+	  $(ECO_SRC)/constraints/prs_partition.func.sdc tools/synth.tcl -- 'cd $(ECO_SRC) && $(ECO_SYNTH)'
+	@cat $(ECO_DIR)/synth/summary.txt
+
+# Chains of the release layout, the target netlist, then the ECO on the routed layout
+eco-partition: eco-synth
+	$(MAKE) finish LEVEL=prs_partition
+	$(ECO_STEP) $(ECO_PARTITION)/chains.tsv $(ECO_DIR)/logs/chains.log build/prs_partition/6_final.odb \
+	  $(ECO_SCRIPT_INPUTS) -- '$(ECO_ENV) $(PNR) -threads 1 flow/eco/write_chains.tcl'
+	$(ECO_STEP) $(ECO_PARTITION)/target.v $(ECO_DIR)/logs/target.log $(ECO_DIR)/synth/netlist.v \
+	  $(ECO_PARTITION)/chains.tsv $(ECO_SCRIPT_INPUTS) -- '$(ECO_ENV) $(PNR) -threads 1 flow/eco/target.tcl'
+	$(ECO_STEP) $(ECO_PARTITION)/6_final.odb $(ECO_DIR)/logs/eco.log build/prs_partition/6_final.odb \
+	  $(ECO_PARTITION)/target.v $(ECO_PARTITION)/chains.tsv $(ECO_SCRIPT_INPUTS) $(ECO_TOOLS) \
+	  -- '$(ECO_ENV) $(PNR) flow/eco/eco.tcl'
+	$(ECO_STEP) $(ECO_PARTITION)/6_final.gds $(ECO_DIR)/logs/gds.log $(ECO_PARTITION)/6_final.def \
+	  scripts/merge_gds.py -- '$(KLAYOUT) -r scripts/merge_gds.py -rd def_file=$(ECO_PARTITION)/6_final.def \
+	  -rd gds_file=$(ECO_PARTITION)/6_final.gds'
+	@for corner in $(LATENCY_CORNERS); do \
+	  LEVEL=prs_partition BUILD_DIR=$(ECO_PARTITION) CORNER=$$corner OUTPUT=$(ECO_PARTITION)/abstract/prs_partition_latency_$$corner.tsv \
+	    $(PNR) -threads 1 scripts/register_latency.tcl > $(ECO_DIR)/logs/latency_$$corner.log 2>&1 || \
+	    { echo "register latency at $$corner failed, see $(ECO_DIR)/logs/latency_$$corner.log"; exit 1; }; \
+	done
+
+eco-views: eco-partition
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "ECO partition view $$corner"; \
+	  LEVEL=prs_partition BUILD_DIR=$(ECO_PARTITION) VIEWS_DIR=$(ECO_PARTITION)/abstract \
+	    PARASITICS_DIR=$(ECO_PARTITION)/views CORNER=$$corner \
+	    $(PNR) -threads 1 scripts/write_views.tcl > $(ECO_DIR)/logs/views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(ECO_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# The top keeps its release layout, and its GDS takes the ECO partition's.
+eco-cluster: eco-views
+	$(MAKE) finish LEVEL=prs_cluster
+	mkdir -p $(ECO_CLUSTER)
+	cp build/prs_cluster/6_final.def build/prs_cluster/6_final.v build/prs_cluster/6_final.spef $(ECO_CLUSTER)/
+	$(KLAYOUT) -r flow/prs_cluster/merge_gds.py -rd def_file=$(ECO_CLUSTER)/6_final.def \
+	  -rd gds_file=$(ECO_CLUSTER)/6_final.gds -rd partition_lef=$(ECO_PARTITION)/abstract/prs_partition.lef \
+	  -rd partition_gds=$(ECO_PARTITION)/6_final.gds
+
+# The top keeps its release layout: its DEF, netlist and parasitics must equal the release
+# files. The bad case moves one cell of the DEF, which must fail.
+ECO_TOP_FILES = $(foreach file,6_final.def 6_final.v 6_final.spef,$(ECO_CLUSTER)/$(file) build/prs_cluster/$(file))
+
+.PHONY: eco-top-unchanged eco-top-unchanged-case
+
+eco-top-unchanged:
+	scripts/check_unchanged.sh $(ECO_TOP_FILES)
+
+eco-top-unchanged-case:
+	tests/cases/def_moved_component.sh $(ECO_CLUSTER)/6_final.def $(ECO_DIR)/cases/moved.def
+	@scripts/check_unchanged.sh $(ECO_DIR)/cases/moved.def build/prs_cluster/6_final.def; \
+	status=$$?; test $$status -eq 1 || { echo "eco-top-unchanged-case: a moved cell passed (exit $$status)"; exit 1; }; \
+	echo "eco-top-unchanged-case: the moved cell failed as it must"

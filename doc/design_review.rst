@@ -1,7 +1,7 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan. DR-27 to DR-33 come from a review of the hot-spot placement as adopted in Hot spots 4 (the regions of 1,260 um2, the test control trees and the top's spread repeaters), by a reviewer who had no part in it and read only the requirements and the plan.
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan. DR-27 to DR-33 come from a review of the hot-spot placement as adopted in Hot spots 4 (the regions of 1,260 um2, the test control trees and the top's spread repeaters), by a reviewer who had no part in it and read only the requirements and the plan. DR-34 to DR-37 come from a review of ECO 1, the programmable state limit, made before the change was planned. DR-38 to DR-45 come from a review of the plan's section on ECO 1 and the changed interface specification, by a reviewer who had no part in the change and read only the requirements, the plan and the specification. That review also worked through cases that hold, listed after the table.
 
 A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
@@ -213,3 +213,86 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The plan cites Hot spots 2 for the 640 um2 regions, Hot spots 3 for their breakdown, and names the run of each figure.
      - The plan's hot-spot section as now written.
      - closed
+   * - DR-34
+     - With the 4-bit state count compared for equality with the live register, ``LIMIT`` lowered from 15 to 3 while a looping packet is at index 5 never matches until the count wraps, so the packet reports ``LIMIT`` at its 20th state (31 at worst), past both limits and past release 1.0's bound of 16.
+     - major
+     - Each context captures the limit when its start state issues and keeps it to the end of the packet, so the compare is with the packet's own limit. The interface specification states the rule at the ports.
+     - Bench run ``test=bus_reset,state_limit``: the limit lowered to 1 to 6 at 40 cycle offsets after a port's second window, with looping packets in both contexts, each packet checked against the values the rule allows (1,106 packets resolved by either value, 365 of them by the new one). A hand mutant that compares with the live register fails it.
+     - closed
+   * - DR-35
+     - ``test=errors`` reads 0x04 as an unknown register and expects a ``REGISTER`` reply. With the change it is ``LIMIT`` and replies ``OK`` with 15, so release 1.0's bench fails unchanged.
+     - minor
+     - The bench patch moves the unknown-register probe to 0x05, which stays unused, and every release 1.0 run is checked against the patched model.
+     - Every bench run on the patched RTL at both levels, in the sign-off bench check of ``prs_partition-state_limit`` and ``prs_cluster-state_limit``.
+     - closed
+   * - DR-36
+     - A packet offered in the first cycle after a core reset cannot be accepted, because the reset clears ``enable`` and leaves the tables undefined. A test that expects it parsed at limit 15 is wrong, and one that rewrites ``LIMIT`` proves nothing about the reset value.
+     - minor
+     - In the first cycle after the reset the bench reads ``LIMIT`` (15) and checks that the offered window is not accepted, then rewrites the tables and sets ``enable`` without writing ``LIMIT``, and a looping packet must end with ``LIMIT`` at index 15.
+     - Bench run ``test=bus_reset,state_limit``, its reset case (a core reset in mid-traffic with ``LIMIT`` at 4).
+     - closed
+   * - DR-37
+     - The partition's worst setup at the release sign-off is +1.9 ps (``vec_ready`` to the beat clock gate's enable, against the gate's early clock). An ECO that adds sinks to clock leaves and routes nearby wires again can move it by more, and a frozen table of pins, pin order and outline alone would not see it. The top's delay cells ahead of the partition clock pins were chosen from release 1.0's latency report and can't be aimed again if the top keeps its netlist and wires.
+     - major
+     - The partition's frozen table also keeps ``clock_tree``, with only the new flops' clock connections excepted. Every unchanged net keeps its wires and only touched nets are routed. The boundary gate paths and the latency report are recorded before and after. The top's delay-cell aim is checked against the new report, and a failing boundary path would be a routed ECO of the top.
+     - Sign-off of ``prs_partition-state_limit`` (frozen: pins, pin order, outline and clock tree hold; 209 nets rerouted) and of ``prs_cluster-state_limit`` (frozen netlist, placement and wires). Before and after figures in the ECO's run record (``runs/eco-1.rst``).
+     - open
+   * - DR-38
+     - The rule for packets in flight was stated for one write. With ``vec_ready`` low a window waits in the queue while ``LIMIT`` is written to 3 and then to 7. Its start state issues after the second write, so it uses 7, which the rule (old or new value of one write, never a third) forbids.
+     - major
+     - The specification states that a packet uses one value that the register held from its window's acceptance to its vector's transfer. The model allows exactly those values, and the bench writes two and three values back to back while windows wait behind full output slots.
+     - Bench run ``test=bus_reset,state_limit``, its multiple-write case.
+     - open
+   * - DR-39
+     - A start state with ``stack`` set and a goto to bank 0 gives ``TABLE`` when the engine reads it from bank 1 and parses on from bank 0. The specification lets the engine read the start state from either bank, so the outcome can't be foretold at the ports.
+     - minor
+     - The specification says the start state must not be a stack state and that the outcome of one is not specified. This predates the change.
+     - None: the rule binds software. No bench run uses a stack start state.
+     - closed
+   * - DR-40
+     - At ``LIMIT`` = 0 a start state whose lookup field lies beyond the window reports ``WINDOW``, but the specification's sentence said every packet whose start state does not end finishes with ``LIMIT``.
+     - minor
+     - The sentence now reads: with ``LIMIT`` unless ``WINDOW`` or ``TABLE`` applies.
+     - Bench run ``test=bus_reset,state_limit``, its priority cases (``WINDOW``, ``TABLE`` and ``STACK`` ahead of ``LIMIT`` on the state at the limit's index).
+     - closed
+   * - DR-41
+     - The specification started a packet with a state count of 1, while the plan compares ``fetch_count`` with the limit. With a count from 1 a packet would end one state early at 15 and take 16 states at 0.
+     - minor
+     - Both documents count states by index from 0 at the start state, and the plan says that ``fetch_count`` is the index of the state whose entries arrive in cycle 1.
+     - Bench run ``test=bus_reset,state_limit``: every limit from 0 to 15, with packets ending one index before, at and after the limit.
+     - closed
+   * - DR-42
+     - The specification's section on resets said a core reset clears all partition registers, which gives 0 for a read of ``LIMIT`` after a reset, against the register table's 15.
+     - minor
+     - A core reset sets every partition register to its reset value.
+     - Bench run ``test=bus_reset,state_limit``, its reset case, which reads 15.
+     - closed
+   * - DR-43
+     - The ECO's figures did not reconcile: synthesis grows by 42 cells and the layout by 51, and the goal of 250 rerouted nets was not summed from the nets the new flops join.
+     - note
+     - The plan explains the two counts and derives the goal from 112 nets with other pins, 4 clock leaves, 5 scan enable nets and up to 24 chain links.
+     - Goals of the ``prs_partition-state_limit`` sign-off.
+     - closed
+   * - DR-44
+     - The plan did not say on which clock the new registers sit. Were they gated as release 1.0's banks are, the target netlist would hold a clock gate that the ECO's joining of new flops to existing leaves bypasses.
+     - note
+     - The plan says all three registers are on the free core clock, with an enable on the register alone, and no clock gate is added.
+     - Equivalence and RTL checks of the ``prs_partition-state_limit`` sign-off, and its frozen clock tree.
+     - closed
+   * - DR-45
+     - The plan did not say that the ECO's sign-off keeps the specification's limits, and said the partition behaves exactly as release 1.0 at the reset value, though 0x04 now replies ``OK``.
+     - note
+     - The plan says both.
+     - The lock check of the ``prs_partition-state_limit`` and ``prs_cluster-state_limit`` sign-offs, which requires the locked limits.
+     - closed
+
+The review of ECO 1 also worked through cases that hold:
+
+- One ``LIMIT`` write at any cycle of a packet, in either context, raised or lowered: the register is sampled at the start state's issue, so the packet takes the old or the new value, and the captured count stops at most at 15.
+- ``LIMIT`` = 0: a start state that ends reports ``OK``, one that does not end reports ``LIMIT`` after one state with its extractions written, and a stack start state that continues reports ``LIMIT`` rather than ``STACK``, since its stack index is 0.
+- A write during a pending or running BIST gets ``BUSY`` and keeps the value, and a read is served.
+- The first read after a core reset returns 15, and a window offered in that cycle is refused because ``enable`` is 0.
+- The compare is fed by two registers in cycle 1 and its result is registered, so cycle 2 selects as in release 1.0 and nothing is added to the address path. The select of ``limit_next`` ends at a flop in the engine channel, off the SRAM address.
+- The two contexts trading stages need eight flops in all, and a waiting context keeps its limit as it keeps its count.
+- The top needs no change: the configuration unit checks opcode, partition and length only, and the partition's pins, outline and chain count are frozen.
+- The figures: 12 new registers (4 + 4 + 4), 57 new cells, a chain of 296 flops against 400.

@@ -273,7 +273,7 @@ Action word: ``EXTRACTIONS_PER_STATE`` commands of 12 bits, command ``i`` in bit
 Parsing
 -------
 
-A packet starts in the start state, at header offset 0, with stack index 0 and a state count of 1. The start state's address is the ``START`` register. It is stored at that address in both banks with equal contents, because the engine reads it from whichever bank is free. For each state the engine does the following.
+A packet starts in the start state, at header offset 0 and with stack index 0. States are counted by their index in the packet: the start state has index 0, the next one index 1, and so on. The start state's address is the ``START`` register. It is stored at that address in both banks with equal contents, because the engine reads it from whichever bank is free. For that reason the start state must not be a stack state: the outcome of a stack start state with a goto depends on the bank it was read from, and is not specified. For each state the engine does the following.
 
 - It reads the lookup field at byte ``h + lookup_offset``, where ``h`` is the header offset, and ANDs it with ``lookup_mask``.
 - It compares the result with the ``value`` of each valid key. The lowest-numbered key that is equal gives the next state, else ``default_next`` does.
@@ -308,7 +308,7 @@ The status of a finished packet:
      - written
    * - 3
      - ``LIMIT``
-     - the 16th state does not end the packet
+     - the state at index ``LIMIT`` does not end the packet (the 16th state at the reset value)
      - written
    * - 4
      - ``TABLE``
@@ -457,10 +457,19 @@ Partition registers
      - read
      - 0: the window queue, both contexts and the vector output are empty
      - 1
+   * - 0x04
+     - ``LIMIT``
+     - read, write
+     - 3:0: index of the last state that a packet may use
+     - 15
 
-Reserved bits read as zero and are ignored on a write.
+Reserved bits read as zero and are ignored on a write. Addresses 0x05 to 0xFF are unused: a read or write there gets ``REGISTER``.
 
 ``enable`` resets to 0, because the tables hold nothing valid after power-up or a core reset. While it is 0 the partition accepts no window and starts no packet from an empty queue, but every window that it has accepted is still parsed and its vector sent. Clearing ``enable`` during traffic therefore drains the partition.
+
+``LIMIT`` exists from release 1.1. In release 1.0 address 0x04 is unused and the limit is fixed at 15. The start state has index 0, so a packet takes at most ``LIMIT`` + 1 states, and at the reset value packets are parsed exactly as in release 1.0. The one difference seen at the ports is that a request to address 0x04 now gets ``OK`` where release 1.0 replied ``REGISTER``. With ``LIMIT`` = 0 every packet whose start state does not end finishes after that one state, with ``LIMIT`` status unless ``WINDOW`` or ``TABLE`` applies. A core reset sets ``LIMIT`` to 15.
+
+A packet uses one value of ``LIMIT`` from its start state to its end: a value that the register held at some edge from the acceptance of its window to the transfer of its vector. So a window accepted after the reply to a ``LIMIT`` write, with no later write, uses that write's value, and a packet in flight at a single write uses the old or the new value, never a third one. Where several writes meet one packet, it uses the value before the first of them or the value of one of them. No packet takes more than 16 states.
 
 BIST
 ----
@@ -484,7 +493,7 @@ Resets
 
 ``core_rst_n`` and ``bus_rst_n`` are asynchronous. Each goes through its own synchronizer, which asserts at once and releases on the second rising edge of its clock after the input rises. Each reset acts on its own domain alone.
 
-While the core reset is asserted, and from the moment ``core_rst_n`` falls, even with the clock stopped, ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0, so no transfer is offered or accepted. A core reset clears every context, queue, vector, assembly register and configuration packet in progress, and all partition registers. It leaves the contents of the tables undefined, so software rewrites every table before it sets ``enable`` again. After the reset ends, the configuration unit drops words until the next ``cfg_in_first``, and its first reply carries ``cfg_out_first``. ``cfg_in_ready`` is high from the first edge after the release. The passing bus keeps running through a core reset.
+While the core reset is asserted, and from the moment ``core_rst_n`` falls, even with the clock stopped, ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0, so no transfer is offered or accepted. A core reset clears every context, queue, vector, assembly register and configuration packet in progress, and sets every partition register to its reset value. It leaves the contents of the tables undefined, so software rewrites every table before it sets ``enable`` again. After the reset ends, the configuration unit drops words until the next ``cfg_in_first``, and its first reply carries ``cfg_out_first``. ``cfg_in_ready`` is high from the first edge after the release. The passing bus keeps running through a core reset.
 
 While the bus reset is asserted the passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after ``bus_rst_n`` falls. The core domain keeps parsing through a bus reset.
 
@@ -511,6 +520,10 @@ Meeting on one resource
      - every window accepted before it is parsed with the old tables and its vector sent, then the march runs
    * - table, enable or BIST access during a BIST
      - ``BUSY`` reply, nothing changes
+   * - ``LIMIT`` write during a BIST
+     - ``BUSY`` reply, ``LIMIT`` keeps its value
+   * - ``LIMIT`` write while packets are in flight
+     - each packet ends by one value that the register held while the packet was in the partition, as given under the partition registers
    * - two contexts finishing
      - can't happen in one cycle, because contexts issue on alternate cycles. Vectors leave in window order
    * - six partitions offering complete vectors in one cycle

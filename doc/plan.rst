@@ -751,3 +751,66 @@ The RTL was frozen at commit ``57015a2``. The first full pass of both levels to 
      - 82.6% with the partitions, of a 425.41 x 347.49 um core
 
 Both outlines have since been derived again from these layouts (see "Floorplan"): 200.66 x 100.71 um for a partition and 449.334 x 370.170 um for the top, against the specification's goals of at most 20,400 and 168,000 um2 of die. Their utilization and cell areas are to be confirmed by the release run.
+
+ECO 1: programmable state limit
+-------------------------------
+
+Release 1.0 is frozen. Its RTL, bench, model and flow scripts stay as they are, so ``make`` still rebuilds its databases. The first change after it is functional and is made as an ECO on the routed databases, released as 1.1.
+
+The change
+~~~~~~~~~~
+
+A packet whose parse does not end runs to the fixed limit of 16 states and holds its context for 16 cycles of the port's time. Software is to bound that for each table set, so the partition gets a ``LIMIT`` register at 0x04 (bits 3:0, reset 15), as "Partition registers" of the interface specification gives it. At 15 packets are parsed exactly as in release 1.0, and the one difference at the ports is that address 0x04 answers ``OK`` where release 1.0 replied ``REGISTER``.
+
+A packet must use one limit from start to end. A plain compare of the 4-bit state count with the live register breaks this: with ``LIMIT`` lowered from 15 to 3 while a looping packet is at index 5, the count wraps at 15 and the packet reports ``LIMIT`` at its 20th state. We considered a ``>=`` compare, which ends such a packet at its next state, at an index that neither limit names. Instead each context captures the limit when its start state issues, and the captured copy travels with the context through the fetch and compare stages, as the state count does. That costs eight flops and keeps the rule exact: a packet ends by the limit that was in force at its start.
+
+- ``prs_table_port`` holds the register. It is writable like ``CONTROL`` and ``START``, so a write while a BIST is pending or running gets ``BUSY``, and a core reset sets it to 15.
+- ``prs_engine`` loads ``limit_next`` from the register at a start and from the compare stage otherwise. ``fetch_count`` is the index of the state whose entries arrive in cycle 1, counted from 0 at the start state, so the limit error of each outcome is ``fetch_count == fetch_limit`` and not an end. A count that started at 1 would end a packet one state early at 15 and wrap at 0.
+- All three new registers are on the free core clock, as the state count is. ``state_limit`` loads through an enable (the write's decode), and ``fetch_limit`` and ``compare_limit`` load at every edge. No clock gate is added. That compare is made in cycle 1 from two registers, beside the stack and table errors, where release 1.0 compared the count with a constant. It stays off the cycle-2 address path.
+
+The synthesized change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL synthesizes to 24,954 cells against release 1.0's 24,912, with 6,816 registers against 6,804: the 12 new flops are ``u_table_port.state_limit[3:0]``, ``u_engine.fetch_limit[3:0]`` and ``u_engine.compare_limit[3:0]``. Laid onto the release layout, the router's netlist update finds that of 28,519 inputs of registers, macros and output ports, 15 get another signal. It proves 3,435 nets of the layout equal to nets of the new netlist, and the change comes to 57 new cells (the 12 flops and 45 gates), 6 removed cells and 112 nets with other pins. The two cell counts measure different things. Synthesis maps the whole netlist again, and its total moves by +42 with gates restructured elsewhere, where the update adds only the gates whose signals the layout lacks and removes the 6 that no longer serve (+51).
+
+The twelve new flops join four clock leaves (``clknet_leaf_47`` to ``clknet_leaf_50``), five scan enable nets and one chain, whose length goes from 284 to 296 of the 400 allowed. Each insertion changes one chain link and adds one, so the chain adds 24 nets at most.
+
+The sign-off goals of the ECO follow from these figures, with room for a few repair buffers and for nets that the router moves aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 70
+     - the 57 cells of the change and up to about a dozen repair buffers (fillers are not counted)
+   * - ``cells_moved``
+     - at most 0
+     - every cell of the release layout is locked while the new ones are legalized
+   * - ``nets_rerouted``
+     - at most 250
+     - the 112 nets with other pins, 4 clock leaves, 5 scan enable nets and up to 24 chain links (145 nets), and up to 105 neighbours that the router may move aside, about two thirds again
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The changes to the RTL, the model and the bench are patches in ``eco/state_limit/``, which ``make`` applies in order to a copy of the sources in ``build/eco/state_limit/src``. The ECO is a chain of scripted steps on the partition's routed release layout, each rerun only when the content of its inputs changes:
+
+1. The patched RTL is synthesized with release 1.0's script and settings.
+2. The scan chains of the release layout are traced from each ``scan_out`` port back to its ``scan_in`` port.
+3. The target netlist is the new synthesized netlist with its flops swapped to scan flops, as the floorplan stage swaps them, and stitched in the release layout's chain order. The new flops stay off the chains and trees there.
+4. On the release layout the fillers come out, an incremental global route is opened, and the router's netlist update brings in the target's logic. Each new flop takes the clock leaf and scan enable net of the nearest flop whose clock comes from the port through buffers alone, and enters that flop's chain just ahead of it. The new cells are legalized with every other cell locked. The incremental global route then gives new guides to the touched nets only, and the detailed router keeps every wire that still serves. Fill goes back as in the release layout.
+5. DEF, GDS, netlist, abstract, timing views and SPEF are written as the release stages write them, and the register latency report at SS and FF.
+
+The release layout's worst setup path at sign-off had only 1.9 ps, from ``vec_ready`` to the beat clock gate of the vector output, timed against the gate's early clock. A few ps of clock or wire change would break it, so the ECO keeps the clock tree and every unchanged net's wires. Its own sign-off configuration (``signoff/prs_partition_state_limit.toml``, named ``prs_partition-state_limit``) includes the specification's limits of the partition unchanged, and holds pins, pin order, outline and clock tree frozen against the release layout, with the new flops' clock connections as the only exception.
+
+The top is not laid out again. Its sign-off configuration for the ECO (``prs_cluster-state_limit``) takes the release top layout, the ECO partition's views and GDS, and a frozen table that keeps the top's netlist, placement and wires. The delay cells ahead of the partition clock pins were chosen from release 1.0's latency report. The ECO's report is compared with it before the top is signed off. Only if a boundary path or the top's mean arrival then fails would the top get a routed ECO of its own.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench run of release 1.0 runs on the patched RTL against the patched model. The sign-off allows a bench twelve runs, so ``+test=bus_reset`` and the new ``+test=state_limit`` share one run (``+test=bus_reset,state_limit``), one after the other. The unknown-register probe of ``+test=errors`` moves from 0x04 to an address that stays unused. A new run, ``+test=state_limit``, drives the cluster through configuration packets: every limit from 0 to 15 on a looping table and on stacks, the limit lowered below the index that looping packets in both contexts have reached at every cycle offset, two and three writes meeting packets that wait in the queue, a write during a BIST, a core reset in mid-traffic with the limit lowered followed by the first-cycle checks of the reset values, and read-back of the register. The sign-off's mutant check draws again from the patched RTL.
+
+The project's checks run on the ECO layouts as on the release ones: the scan shift through every chain, BIST on the ECO netlists, the four-state run, flat timing and skew, flat drop and hot spots. ``make signoff`` rebuilds release 1.0's layouts, makes the ECO and signs it off at both levels. Release 1.0's own sign-off stays runnable.

@@ -1,7 +1,17 @@
 #!/usr/bin/env bash
-# Builds both levels, runs the sign-off command at each, then the project's own checks.
+# Builds both levels of release 1.0, then the ECO of release 1.1, runs the sign-off command at
+# each level of the chosen release, then the project's own checks on its layouts.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
+
+release=${1:-1.1}
+case $release in
+  1.0 | 1.1) ;;
+  *)
+    echo "usage: scripts/signoff.sh [1.0|1.1]" >&2
+    exit 2
+    ;;
+esac
 
 logs=build/signoff_logs
 mkdir -p "$logs"
@@ -31,28 +41,71 @@ step partition_handoff make handoff LEVEL=prs_partition
 step cluster_handoff make handoff LEVEL=prs_cluster
 ((failed)) && { echo "failed: ${failures[*]}"; exit 1; }
 
-# SIGN-OFF COMMAND
-# The flat IR and hot-spot checks read the layout and power of these two runs.
-step signoff_partition signoff run signoff/prs_partition.toml --out build/so_partition_full
-step signoff_cluster signoff run signoff/prs_cluster.toml --out build/so_cluster_full
+if [[ $release == 1.0 ]]; then
+  # SIGN-OFF COMMAND
+  # The flat IR and hot-spot checks read the layout and power of these two runs.
+  step signoff_partition signoff run signoff/prs_partition.toml --out build/so_partition_full
+  step signoff_cluster signoff run signoff/prs_cluster.toml --out build/so_cluster_full
 
-# OWN CHECKS ON THE FINAL LAYOUTS
-step partition_floorplan make check-floorplan LEVEL=prs_partition CHECK_STAGE=6_final
-step partition_targets make check-targets LEVEL=prs_partition CHECK_STAGE=6_final
-step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final
-step partition_scan_shift make scan-shift LEVEL=prs_partition CHECK_STAGE=6_final
-step cluster_scan_shift make scan-shift LEVEL=prs_cluster CHECK_STAGE=6_final
-step bist_netlist scripts/run_bist_fault.sh --netlist build/prs_partition/6_final.v
-step bist_cluster_netlist scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
-  --partition-netlist build/prs_partition/6_final.v
-step fourstate scripts/run_fourstate.sh
-step flat_timing make flat-timing
-step flat_skew make flat-skew
-step flat_ir make flat-ir
-step flat_ir_reconcile make flat-ir-reconcile
-step hot_spots make hot-spots
-step ir_maps make ir-maps
-step virus make virus
+  # OWN CHECKS ON THE FINAL LAYOUTS
+  step partition_floorplan make check-floorplan LEVEL=prs_partition CHECK_STAGE=6_final
+  step partition_targets make check-targets LEVEL=prs_partition CHECK_STAGE=6_final
+  step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final
+  step partition_scan_shift make scan-shift LEVEL=prs_partition CHECK_STAGE=6_final
+  step cluster_scan_shift make scan-shift LEVEL=prs_cluster CHECK_STAGE=6_final
+  step bist_netlist scripts/run_bist_fault.sh --netlist build/prs_partition/6_final.v
+  step bist_cluster_netlist scripts/run_bist_fault.sh --cluster-netlist build/prs_cluster/6_final.v \
+    --partition-netlist build/prs_partition/6_final.v
+  step fourstate scripts/run_fourstate.sh
+  step flat_timing make flat-timing
+  step flat_skew make flat-skew
+  step flat_ir make flat-ir
+  step flat_ir_reconcile make flat-ir-reconcile
+  step hot_spots make hot-spots
+  step ir_maps make ir-maps
+  step virus make virus
+else
+  # ECO 1 ON THE RELEASE LAYOUTS
+  step eco make eco-cluster
+  ((failed)) && { echo "failed: ${failures[*]}"; exit 1; }
+
+  # SIGN-OFF COMMAND
+  step signoff_partition signoff run signoff/prs_partition_state_limit.toml --out build/so_partition_state_limit
+  step signoff_cluster signoff run signoff/prs_cluster_state_limit.toml --out build/so_cluster_state_limit
+
+  # OWN CHECKS ON THE ECO LAYOUTS
+  # The top keeps its release layout, which the sign-off's frozen check can't compare with
+  # itself, so the files are compared here, and a moved cell must fail.
+  step cluster_unchanged make eco-top-unchanged
+  step cluster_unchanged_case make eco-top-unchanged-case
+
+  # The checks that simulate run from the patched copy of the sources, so that they read the
+  # ECO's RTL, model and bench.
+  eco=build/eco/state_limit
+  partition=$PWD/$eco/prs_partition
+  cluster=$PWD/$eco/prs_cluster
+  eco_make=(make LEVEL=prs_partition CHECK_STAGE=6_final)
+  step partition_floorplan "${eco_make[@]}" check-floorplan CHECK_DEF=$partition/6_final.def
+  step partition_targets "${eco_make[@]}" check-targets CHECK_DEF=$partition/6_final.def
+  step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final CHECK_DEF=$cluster/6_final.def
+  step partition_scan_shift $eco/src/scripts/run_scan_shift.sh --level prs_partition --netlist "$partition/6_final.v"
+  step cluster_scan_shift $eco/src/scripts/run_scan_shift.sh --level prs_cluster --netlist "$cluster/6_final.v" \
+    --extra "$partition/6_final.v"
+  step bist_netlist $eco/src/scripts/run_bist_fault.sh --netlist "$partition/6_final.v"
+  step bist_cluster_netlist $eco/src/scripts/run_bist_fault.sh --cluster-netlist "$cluster/6_final.v" \
+    --partition-netlist "$partition/6_final.v"
+  step fourstate $eco/src/scripts/run_fourstate.sh
+  flat=(FLAT_PARTITION=$eco/prs_partition FLAT_TOP=$eco/prs_cluster IR_PARTITION_RUN=build/so_partition_state_limit
+    IR_TOP_RUN=build/so_cluster_state_limit IR_PARTITION_LEF=$eco/prs_partition/abstract/prs_partition.lef)
+  step flat_timing make flat-timing "${flat[@]}"
+  step flat_skew make flat-skew "${flat[@]}"
+  step flat_ir make flat-ir "${flat[@]}"
+  step flat_ir_reconcile make flat-ir-reconcile "${flat[@]}"
+  step hot_spots make hot-spots "${flat[@]}"
+  step ir_maps make ir-maps
+  step virus $eco/src/scripts/run_virus.sh --out "$PWD/build/virus" --partition-netlist "$partition/6_final.v" \
+    --cluster-netlist "$cluster/6_final.v"
+fi
 
 if ((failed)); then
   echo "failed: ${failures[*]}"
