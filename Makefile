@@ -314,10 +314,13 @@ early:
 ci:
 	scripts/ci.sh
 
-# Both levels to GDS with their hand-off views, the sign-off command at each level, then the
-# project's own checks on the final layouts
+# Both levels of release 1.0 to GDS with their hand-off views, then the ECO of release 1.1, the
+# sign-off command at each level of the release, and the project's own checks on its layouts.
+# RELEASE=1.0 signs off release 1.0's own layouts instead.
+RELEASE ?= 1.1
+
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh $(RELEASE)
 
 clean:
 	rm -rf $(BUILD_DIR)

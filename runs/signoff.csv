@@ -35,3 +35,21 @@ prs_partition,setup_slack_ns,0.001893
 prs_partition,synth_cells,24908
 prs_partition,timed_endpoints,29234
 prs_partition,wire_length_um,497188
+prs_partition-state_limit,bench_cluster_mpps,1000
+prs_partition-state_limit,bench_cycles,3891
+prs_partition-state_limit,bench_port_mpps,200
+prs_partition-state_limit,bench_workload_end_ns,3891.8
+prs_partition-state_limit,bench_workload_start_ns,668.8
+prs_partition-state_limit,cell_area_um2,5338.7
+prs_partition-state_limit,core_area_um2,20046.4
+prs_partition-state_limit,die_area_um2,20208.9
+prs_partition-state_limit,excepted_endpoints,96
+prs_partition-state_limit,exceptions,8
+prs_partition-state_limit,hold_slack_ns,0.009684
+prs_partition-state_limit,max_delays_ns,1
+prs_partition-state_limit,period_ns,1
+prs_partition-state_limit,power_mw,37.1453
+prs_partition-state_limit,setup_slack_ns,0.002944
+prs_partition-state_limit,synth_cells,24950
+prs_partition-state_limit,timed_endpoints,29282
+prs_partition-state_limit,wire_length_um,497699
