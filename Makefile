@@ -412,6 +412,13 @@ eco-cluster: eco-views
 	$(KLAYOUT) -r flow/prs_cluster/merge_gds.py -rd def_file=$(ECO_CLUSTER)/6_final.def \
 	  -rd gds_file=$(ECO_CLUSTER)/6_final.gds -rd partition_lef=$(ECO_PARTITION)/abstract/prs_partition.lef \
 	  -rd partition_gds=$(ECO_PARTITION)/6_final.gds
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "ECO top view $$corner"; \
+	  LEVEL=prs_cluster BUILD_DIR=build/prs_cluster VIEWS_DIR=$(ECO_CLUSTER)/abstract \
+	    PARASITICS_DIR=$(ECO_CLUSTER)/views PARTITION_LEF=$(ECO_PARTITION)/abstract/prs_partition.lef CORNER=$$corner \
+	    $(PNR) -threads 1 scripts/write_views.tcl > $(ECO_DIR)/logs/top_views_$$corner.log 2>&1 || \
+	    { tail -n 20 $(ECO_DIR)/logs/top_views_$$corner.log; exit 1; }; \
+	done
 
 # The top keeps its release layout: its DEF, netlist and parasitics must equal the release
 # files. The bad case moves one cell of the DEF, which must fail.
@@ -427,3 +434,28 @@ eco-top-unchanged-case:
 	@scripts/check_unchanged.sh $(ECO_DIR)/cases/moved.def build/prs_cluster/6_final.def; \
 	status=$$?; test $$status -eq 1 || { echo "eco-top-unchanged-case: a moved cell passed (exit $$status)"; exit 1; }; \
 	echo "eco-top-unchanged-case: the moved cell failed as it must"
+
+# Hand-off of release 1.1: the ECO partition's files, and the top's release layout with the ECO
+# partition in its GDS
+ECO_HANDOFF_DIR ?= build/handoff/state_limit
+
+eco-handoff: eco-cluster
+	rm -rf $(ECO_HANDOFF_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)/prs_partition $(ECO_HANDOFF_DIR)/prs_cluster
+	cp $(ECO_PARTITION)/6_final.gds $(ECO_HANDOFF_DIR)/prs_partition/prs_partition.gds
+	cp $(ECO_PARTITION)/6_final.v $(ECO_HANDOFF_DIR)/prs_partition/prs_partition.v
+	cp $(ECO_PARTITION)/abstract/prs_partition.lef $(ECO_HANDOFF_DIR)/prs_partition/
+	@for corner in ss tt ff; do \
+	  cp $(ECO_PARTITION)/abstract/prs_partition_$$corner.lib $(ECO_PARTITION)/views/prs_partition_$$corner.spef \
+	    $(ECO_HANDOFF_DIR)/prs_partition/ || exit 1; \
+	done
+	cp constraints/prs_partition.func.sdc constraints/prs_partition.shift.sdc $(ECO_HANDOFF_DIR)/prs_partition/
+	cp $(ECO_CLUSTER)/6_final.gds $(ECO_HANDOFF_DIR)/prs_cluster/prs_cluster.gds
+	cp $(ECO_CLUSTER)/abstract/prs_cluster.lef $(ECO_HANDOFF_DIR)/prs_cluster/
+	cp $(ECO_CLUSTER)/6_final.v $(ECO_HANDOFF_DIR)/prs_cluster/prs_cluster.v
+	@for corner in ss tt ff; do \
+	  cp $(ECO_CLUSTER)/abstract/prs_cluster_$$corner.lib $(ECO_CLUSTER)/views/prs_cluster_$$corner.spef \
+	    $(ECO_HANDOFF_DIR)/prs_cluster/ || exit 1; \
+	done
+	cp constraints/prs_cluster.func.sdc constraints/prs_cluster.shift.sdc $(ECO_HANDOFF_DIR)/prs_cluster/
+	ls -l $(ECO_HANDOFF_DIR)/*

@@ -69,6 +69,15 @@ signoff_early() {
 # FUNCTION
 step bench_partition signoff_only signoff/prs_partition.toml lock,design,bench,coverage,mutants "$logs/signoff_partition"
 step bench_cluster signoff_only signoff/prs_cluster.toml lock,design,bench,coverage,mutants "$logs/signoff_cluster"
+
+# ECO 1 on the patched copy of the sources
+step eco_synth make eco-synth
+step bench_partition_eco signoff_only signoff/prs_partition_state_limit.toml lock,design,bench,coverage,mutants \
+  "$logs/signoff_partition_eco"
+step bench_cluster_eco signoff_only signoff/prs_cluster_state_limit.toml lock,design,bench,coverage,mutants \
+  "$logs/signoff_cluster_eco"
+step partition_eco_early signoff_early signoff/prs_partition_state_limit.toml build/eco/state_limit/synth/netlist.v \
+  "$logs/early_partition_eco"
 step sram_model scripts/run_sram_model.sh
 step fourstate scripts/run_fourstate.sh
 step bist_fault scripts/run_bist_fault.sh
