@@ -17,6 +17,24 @@ prs_cluster,setup_slack_ns,0.009184
 prs_cluster,synth_cells,15455
 prs_cluster,timed_endpoints,41775
 prs_cluster,wire_length_um,1.88009e+06
+prs_cluster-state_limit,bench_cluster_mpps,1000
+prs_cluster-state_limit,bench_cycles,3891
+prs_cluster-state_limit,bench_port_mpps,200
+prs_cluster-state_limit,bench_workload_end_ns,3891.8
+prs_cluster-state_limit,bench_workload_start_ns,668.8
+prs_cluster-state_limit,cell_area_um2,9378.37
+prs_cluster-state_limit,core_area_um2,166087
+prs_cluster-state_limit,die_area_um2,166330
+prs_cluster-state_limit,excepted_endpoints,804
+prs_cluster-state_limit,exceptions,12
+prs_cluster-state_limit,hold_slack_ns,0.006713
+prs_cluster-state_limit,max_delays_ns,1.952
+prs_cluster-state_limit,period_ns,1
+prs_cluster-state_limit,power_mw,252.26
+prs_cluster-state_limit,setup_slack_ns,0.009184
+prs_cluster-state_limit,synth_cells,15455
+prs_cluster-state_limit,timed_endpoints,41775
+prs_cluster-state_limit,wire_length_um,1.88009e+06
 prs_partition,bench_cluster_mpps,1000
 prs_partition,bench_cycles,3891
 prs_partition,bench_port_mpps,200
