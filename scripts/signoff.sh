@@ -66,7 +66,7 @@ if [[ $release == 1.0 ]]; then
   step virus make virus
 else
   # ECO 1 ON THE RELEASE LAYOUTS
-  step eco make eco-cluster
+  step eco make eco-handoff
   ((failed)) && { echo "failed: ${failures[*]}"; exit 1; }
 
   # SIGN-OFF COMMAND
