@@ -241,8 +241,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The rule for packets in flight was stated for one write. With ``vec_ready`` low a window waits in the queue while ``LIMIT`` is written to 3 and then to 7. Its start state issues after the second write, so it uses 7, which the rule (old or new value of one write, never a third) forbids.
      - major
      - The specification states that a packet uses one value that the register held from its window's acceptance to its vector's transfer. The model allows exactly those values, and the bench writes two and three values back to back while windows wait behind full output slots.
-     - Bench run ``test=bus_reset,state_limit``, its multiple-write case.
-     - open
+     - Bench run ``test=bus_reset,state_limit``, its cases of two and three back-to-back writes (15, 3, 7 among them) on all six partitions, with windows waiting behind full output slots and with packets streaming: it fails unless every value of each sequence is taken somewhere (with two writes, 716 vectors took the first write's value, the middle one). The model checks its own allowed values on a made-up history first. A hand mutant that captures the limit at every state fails it.
+     - closed
    * - DR-39
      - A start state with ``stack`` set and a goto to bank 0 gives ``TABLE`` when the engine reads it from bank 1 and parses on from bank 0. The specification lets the engine read the start state from either bank, so the outcome can't be foretold at the ports.
      - minor

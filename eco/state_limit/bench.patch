@@ -1,15 +1,28 @@
 --- a/tb/prs_tb.sv
 +++ b/tb/prs_tb.sv
-@@ -108,6 +108,8 @@
+@@ -108,6 +108,21 @@
    longint vector_count [PARTITIONS];
    int status_count [16];
    longint ambiguous_vectors = 0;        // vectors for which the model allows more than one outcome
-+  longint limit_split_vectors = 0;      // vectors whose outcome tells the old limit from the new
-+  longint limit_new_vectors = 0;        // of those, the vectors that took the new limit
++  longint limit_split_vectors = 0;      // vectors whose outcome rules out a LIMIT candidate
++  longint limit_new_vectors = 0;        // of those, the vectors that took the newest candidate
++
++  // LIMIT write sequences: the version in force before, the writes since, and the vectors
++  // whose outcome leaves one version, by its place in the sequence
++  bit limit_tracking = 0;
++  bit limit_queued = 0;
++  int limit_sequence_kind = 0;          // 0 two writes, 1 three writes
++  prs_limit_version limit_before [PARTITIONS];
++  prs_limit_version limit_writes [$];
++  int limit_write_ports [$];
++  longint limit_uses [2][4];
++  longint limit_other_uses = 0;         // a version outside the sequence
++  longint limit_queued_last = 0;        // windows accepted before the first reply that took the last write
++  bit [PARTITIONS-1:0] limit_middle_ports = '0;
  
    // vectors taken while recording, for throughput
    bit recording = 0;
-@@ -232,8 +234,8 @@
+@@ -232,8 +247,12 @@
      if (parser.results.size() == 0)
        return;
      result = parser.results[0];
@@ -17,10 +30,14 @@
 -             result.defined ? "" : " (read an entry that was never written)");
 +    $display("  expected status %0d after %0d states with limit %0d%s", result.status, result.states,
 +             result.limit, result.defined ? "" : " (read an entry that was never written)");
++    foreach (parser.limit_versions[i])
++      $display("  LIMIT %0d allowed, written at cycle %0d, replied at cycle %0d",
++               parser.limit_versions[i].value, parser.limit_versions[i].written,
++               parser.limit_versions[i].visible);
      for (int s = 0; s < SLOTS && shown < 8; s++)
        if (vec_data[SLOT_BITS*s +: SLOT_BITS] !== result.data[SLOT_BITS*s +: SLOT_BITS]) begin
          $display("  slot %0d: got %h, expected %h", s, vec_data[SLOT_BITS*s +: SLOT_BITS],
-@@ -254,7 +256,7 @@
+@@ -254,7 +273,7 @@
      if (ports[p].pending.size() == 0)
        return;
      parser.parse(model.tables[p], ports[p].pending[0].start, ports[p].pending[0].window,
@@ -29,16 +46,43 @@
      foreach (parser.results[i])
        if (parser.results[i].defined && parser.results[i].data === vec_data &&
            parser.results[i].status === vec_status)
-@@ -269,6 +271,8 @@
+@@ -265,10 +284,34 @@
+     end
+   endfunction
+ 
++  // The one LIMIT version that the outcome leaves, by its place in the running sequence.
++  function automatic void limit_used(int p, prs_window_record record, prs_limit_version version);
++    int place = version == limit_before[p] ? 0 : -1;
++    int writes = 0;
++    longint first_reply = -1;
++    for (int i = 0; i < limit_writes.size(); i++)
++      if (limit_write_ports[i] == p) begin
++        writes++;
++        if (writes == 1)
++          first_reply = limit_writes[i].visible;
++        if (version == limit_writes[i])
++          place = writes;
++      end
++    if (place < 0 || place > 2 + limit_sequence_kind) begin
++      limit_other_uses++;
++      return;
++    end
++    limit_uses[limit_sequence_kind][place]++;
++    if (limit_sequence_kind == 0 && place == 1)
++      limit_middle_ports[p] = 1;
++    if (limit_queued && place == 2 + limit_sequence_kind && record.accepted < first_reply)
++      limit_queued_last++;
++  endfunction
++
+   function automatic void vector_taken();
      int p;
      prs_window_record record;
-     bit matched = 0;
-+    bit took_new = 0;
-+    bit limit_split = 0;
+-    bit matched = 0;
++    prs_result match;
      if ($isunknown(vec_port) || vec_port >= PARTITIONS) begin
        fail($sformatf("vector with port %b", vec_port));
        return;
-@@ -279,13 +283,22 @@
+@@ -279,14 +322,22 @@
        return;
      end
      record = ports[p].finish();
@@ -46,24 +90,41 @@
 +    parser.parse(model.tables[p], record.start, record.window, record.accepted, cycle, model.limits[p]);
      foreach (parser.results[i])
        if (parser.results[i].defined && parser.results[i].data === vec_data &&
--          parser.results[i].status === vec_status)
-+          parser.results[i].status === vec_status) begin
-         matched = 1;
-+        took_new = parser.results[i].limit == model.limits[p].latest();
-+      end
+           parser.results[i].status === vec_status)
+-        matched = 1;
++        match = parser.results[i];
      if (parser.results.size() > 1)
        ambiguous_vectors++;
-+    foreach (parser.results[i])
-+      if (parser.results[i].limit != parser.results[0].limit)
-+        limit_split = 1;
-+    if (matched && limit_split) begin
+-    if (!matched) begin
++    if (match != null && match.limits.size() < parser.limit_versions.size()) begin
 +      limit_split_vectors++;
-+      limit_new_vectors += took_new;
++      foreach (match.limits[i])
++        if (match.limits[i] == parser.limit_versions[parser.limit_versions.size()-1])
++          limit_new_vectors++;
 +    end
-     if (!matched) begin
++    if (match != null && match.limits.size() == 1 && limit_tracking)
++      limit_used(p, record, match.limits[0]);
++    if (match == null) begin
        fail($sformatf("vector of port %0d does not match the model", p));
        if (errors <= 30)
-@@ -340,6 +353,8 @@
+         describe_mismatch(p, record);
+@@ -319,9 +370,14 @@
+     end
+     if (cut_after_word >= 0 && words_taken == cut_after_word)
+       cut_word_taken = 1;
+-    for (int i = earlier_replies; i < model.replies.size(); i++)
++    for (int i = earlier_replies; i < model.replies.size(); i++) begin
+       if (model.replies[i].enables)
+         port_forbidden[model.replies[i].partition] = 0;
++      if (model.replies[i].limit_write != null) begin
++        limit_writes.push_back(model.replies[i].limit_write);
++        limit_write_ports.push_back(model.replies[i].partition);
++      end
++    end
+   endfunction
+ 
+   function automatic void reply_taken();
+@@ -340,6 +396,8 @@
        reply_index = 0;
        if (reply_current.write != null)
          reply_current.write.visible = cycle;
@@ -72,7 +133,7 @@
        if (reply_current.disables)
          port_forbidden[reply_current.partition] = 1;
        reply_status_count[reply_current.status]++;
-@@ -487,8 +502,10 @@
+@@ -487,8 +545,10 @@
  
      // old table versions that no packet in flight can read
      if (cycle % 128 == 0)
@@ -84,7 +145,7 @@
    end
  
    // PASSING BUS
-@@ -1192,6 +1209,28 @@
+@@ -1192,6 +1252,28 @@
        for (int i = 0; i < 20; i++)
          ports[p].offer(maker.mixed());
      wait_traffic();
@@ -113,7 +174,7 @@
    endtask
  
    task automatic test_bus_reset();
-@@ -1421,7 +1460,7 @@
+@@ -1421,7 +1503,7 @@
      send_table_read(0, 1, builders[0].udp_address);
      send_word(64'hdead_beef, 0, 0);
      send_word(64'h1234_5678, 0, 1);
@@ -122,7 +183,7 @@
      send_register_read(5, 8'hff);
      send_register_write(5, REGISTER_BIST, 64'h1);
      send_register_write(5, REGISTER_IDLE, 64'h1);
-@@ -1482,8 +1521,164 @@
+@@ -1482,8 +1564,289 @@
               status_count[0], status_count[1], status_count[2], status_count[3], status_count[4]);
    endtask
  
@@ -161,9 +222,103 @@
 +    ports[p].offer(maker.limit_packet(1 + random.below(MAX_STACK), 0, 0, 2));
 +  endfunction
 +
++  // The model's candidates on a made-up history of one partition: 15 from reset, 3 written
++  // at cycle 100 with its reply at 104, then 7 written at 110 with its reply at 114.
++  function automatic void check_limit_candidates();
++    prs_limit_history history = new();
++    prs_limit_history lone = new();
++    prs_limit_version chosen [$];
++    prs_tables graph = new();
++    header_window_t window = maker.limit_packet(0, 0, 0, 2);
++    string expected [6] = '{" 15 3 7", " 15 3 7", " 3 7", " 7", " 15 3", " 15"};
++    longint accepted [6] = '{90, 104, 105, 115, 90, 90};
++    longint finished [6] = '{200, 200, 200, 200, 110, 100};
++    prs_limit_version first = history.write(3, 100);
++    prs_limit_version second = history.write(7, 110);
++    first.visible = 104;
++    second.visible = 114;
++    for (int c = 0; c < 6; c++) begin
++      string values = "";
++      history.candidates(accepted[c], finished[c], chosen);
++      foreach (chosen[i])
++        values = {values, $sformatf(" %0d", chosen[i].value)};
++      if (values != expected[c])
++        fail($sformatf("LIMIT candidates for a window accepted at %0d and sent at %0d:%s, expected%s",
++                       accepted[c], finished[c], values, expected[c]));
++    end
++
++    // A packet that stops at the limit after five states took 4, which no candidate gives.
++    graph.load(limit_graph(0), 0);
++    void'(lone.write(4, 50));
++    lone.versions[1].visible = 54;
++    parser.parse(graph, 8'(limit_address(0, 0)), window, 90, 200, lone);
++    if (parser.results.size() != 1 || parser.results[0].states != 5)
++      fail("the model gives no single outcome for LIMIT 4");
++    else begin
++      header_vector_t data = parser.results[0].data;
++      parser.parse(graph, 8'(limit_address(0, 0)), window, 90, 200, history);
++      if (parser.results.size() != 3)
++        fail($sformatf("%0d outcomes for three LIMIT candidates", parser.results.size()));
++      foreach (parser.results[i])
++        if (parser.results[i].data === data)
++          fail("the model takes an outcome of LIMIT 4 with candidates 15, 3 and 7");
++    end
++  endfunction
++
++  // Mostly packets that run into the limit, and some that end at a random index
++  function automatic void offer_limit_mix(int p, int count);
++    for (int i = 0; i < count; i++)
++      ports[p].offer(maker.limit_packet(i % 4 == 1 ? 1 + random.below(4) : 0, i % 4 == 3,
++                                        i % 5 == 2 ? 1 + random.below(15) : 0, i % 5 == 2 ? 0 : 2));
++  endfunction
++
++  // Two or three LIMIT writes back to back to every partition, after the value before was
++  // replied to. Every partition gets each write before the next, so the span between two
++  // writes of one partition is six writes long. With queued set, vec_ready is low while the
++  // windows are taken, so the output slots and contexts fill and the last windows wait in
++  // the queue. It rises delay cycles after the writes are queued, or after their replies
++  // with a negative delay. Otherwise packets stream until the replies, and the writes start
++  // delay cycles into the stream.
++  task automatic limit_sequence(int values [$], bit queued, int delay);
++    send_limit(values[0]);
++    wait_config();
++    for (int p = 0; p < PARTITIONS; p++)
++      limit_before[p] = model.limits[p].versions[model.limits[p].versions.size()-1];
++    limit_writes.delete();
++    limit_write_ports.delete();
++    limit_sequence_kind = values.size() - 3;
++    limit_queued = queued;
++    limit_tracking = 1;
++    vec_hold = queued;
++    for (int p = 0; p < PARTITIONS; p++)
++      offer_limit_mix(p, 10);
++    wait_cycles(queued ? 40 : delay);
++    for (int i = 1; i < values.size(); i++)
++      send_limit(values[i]);
++    if (queued) begin
++      if (delay < 0)
++        wait_config();
++      else
++        wait_cycles(delay);
++      vec_hold = 0;
++    end
++    while (!config_idle()) begin
++      for (int p = 0; p < PARTITIONS; p++)
++        if (!queued && ports[p].source.size() < 2)
++          offer_limit_mix(p, 4);
++      wait_cycles(1);
++    end
++    wait_traffic();
++    limit_tracking = 0;
++    limit_queued = 0;
++  endtask
++
 +  task automatic test_state_limit();
 +    longint busy_before;
 +    longint limit_vectors;
++    int two_writes [4][$] = '{'{15, 3, 7}, '{2, 9, 5}, '{4, 8, 12}, '{12, 6, 1}};
++    int three_writes [4][$] = '{'{15, 3, 7, 11}, '{1, 10, 4, 13}, '{13, 9, 5, 2}, '{3, 12, 6, 0}};
++    check_limit_candidates();
 +    load_limit_graph();
 +
 +    // the reset value, then every limit with its read-back
@@ -201,6 +356,37 @@
 +             limit_split_vectors, limit_new_vectors);
 +    if (limit_new_vectors == 0 || limit_new_vectors == limit_split_vectors)
 +      fail("no packet in flight at a limit write took one of the two limits");
++
++    // several writes met by queued windows and by packets in flight
++    for (int i = 0; i < 4; i++) begin
++      limit_sequence(two_writes[i], 1, -1);
++      limit_sequence(three_writes[i], 1, -1);
++      for (int delay = 5 * i; delay < 200; delay += 20) begin
++        if (delay < 140)
++          limit_sequence(two_writes[i], 1, delay);
++        limit_sequence(three_writes[i], 1, delay);
++      end
++      for (int delay = 3 * i; delay < 30; delay += 15) begin
++        limit_sequence(two_writes[i], 0, delay);
++        limit_sequence(three_writes[i], 0, delay);
++      end
++    end
++    $display("state_limit: two writes, %0d vectors took the value before, %0d the first write, %0d the second",
++             limit_uses[0][0], limit_uses[0][1], limit_uses[0][2]);
++    $display("state_limit: three writes, %0d vectors took the value before, %0d the first write, %0d the second, %0d the third",
++             limit_uses[1][0], limit_uses[1][1], limit_uses[1][2], limit_uses[1][3]);
++    $display("state_limit: the first of two writes taken on %0d partitions, the last write by %0d windows queued before the first reply",
++             $countones(limit_middle_ports), limit_queued_last);
++    for (int kind = 0; kind < 2; kind++)
++      for (int place = 0; place < 3 + kind; place++)
++        if (limit_uses[kind][place] == 0)
++          fail($sformatf("no vector took place %0d of a sequence of %0d writes", place, 2 + kind));
++    if ($countones(limit_middle_ports) < 2)
++      fail("the first of two writes was taken on fewer than two partitions");
++    if (limit_queued_last == 0)
++      fail("no window queued before the first write took the last one");
++    if (limit_other_uses != 0)
++      fail($sformatf("%0d vectors took a LIMIT version from outside their sequence", limit_other_uses));
 +
 +    // writes while a BIST is pending and while it runs, on a partition with traffic
 +    send_limit(6);
@@ -287,7 +473,7 @@
      random = new(64'd1);
      jitter = new(64'd2);
      bus_random = new(64'd3);
-@@ -1517,7 +1712,9 @@
+@@ -1517,7 +1880,9 @@
      release_core_reset();
      wait_cycles(4);
  
@@ -298,7 +484,7 @@
        "basic": test_basic();
        "stacks": test_stacks();
        "ipv4_options": test_ipv4_options();
-@@ -1531,17 +1728,20 @@
+@@ -1531,17 +1896,20 @@
        "backpressure": test_backpressure();
        "ready_drop": test_ready_drop();
        "errors": test_errors();
