@@ -459,3 +459,10 @@ eco-handoff: eco-cluster
 	done
 	cp constraints/prs_cluster.func.sdc constraints/prs_cluster.shift.sdc $(ECO_HANDOFF_DIR)/prs_cluster/
 	ls -l $(ECO_HANDOFF_DIR)/*
+
+# The ECO partition with the cells that the ECO added in red
+.PHONY: eco-picture
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -r scripts/eco_picture.py -rd def_file=$(ECO_PARTITION)/6_final.def \
+	  -rd release_def=build/prs_partition/6_final.def -rd image=runs/prs_partition-state_limit.png -rd width=1000
