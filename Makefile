@@ -409,6 +409,8 @@ eco-cluster: eco-views
 	$(MAKE) finish LEVEL=prs_cluster
 	mkdir -p $(ECO_CLUSTER)
 	cp build/prs_cluster/6_final.def build/prs_cluster/6_final.v build/prs_cluster/6_final.spef $(ECO_CLUSTER)/
+	rm -rf $(ECO_CLUSTER)/scan
+	cp -r build/prs_cluster/scan $(ECO_CLUSTER)/scan
 	$(KLAYOUT) -r flow/prs_cluster/merge_gds.py -rd def_file=$(ECO_CLUSTER)/6_final.def \
 	  -rd gds_file=$(ECO_CLUSTER)/6_final.gds -rd partition_lef=$(ECO_PARTITION)/abstract/prs_partition.lef \
 	  -rd partition_gds=$(ECO_PARTITION)/6_final.gds

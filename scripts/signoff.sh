@@ -90,7 +90,7 @@ else
   step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final CHECK_DEF=$cluster/6_final.def
   step partition_scan_shift $eco/src/scripts/run_scan_shift.sh --level prs_partition --netlist "$partition/6_final.v"
   step cluster_scan_shift $eco/src/scripts/run_scan_shift.sh --level prs_cluster --netlist "$cluster/6_final.v" \
-    --extra "$partition/6_final.v"
+    --extra "$partition/6_final.v" --partition-chains "$partition/scan/chains.tsv"
   step bist_netlist $eco/src/scripts/run_bist_fault.sh --netlist "$partition/6_final.v"
   step bist_cluster_netlist $eco/src/scripts/run_bist_fault.sh --cluster-netlist "$cluster/6_final.v" \
     --partition-netlist "$partition/6_final.v"

@@ -65,3 +65,60 @@ proc read_chains {file_name} {
   close $file
   return $chains
 }
+
+# The chain record that the stitch stage writes (scan/chains.tsv and scan/flops.tsv), traced
+# again from the layout. Each chain keeps the clock domain of the release record, and an
+# inverter on a link counts as one more inversion.
+proc write_chain_record {release_record folder} {
+  set clocks [dict create]
+  set file [open $release_record]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain scan_in scan_out length inverting clock
+    dict set clocks $chain $clock
+  }
+  close $file
+
+  set block [ord::get_db_block]
+  file mkdir $folder
+  set summary [open [file join $folder chains.tsv] w]
+  set order [open [file join $folder flops.tsv] w]
+  puts $summary "chain\tscan_in\tscan_out\tlength\tinverting\tclock"
+  puts $order "chain\tposition\tinstance\tinversions"
+  foreach chain [lsort -integer [dict keys $clocks]] {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set elements {}
+    while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+      set driver [chain_driver $net]
+      if {$driver eq ""} {
+        error "write_chain_record: chain $chain stops at undriven net [$net getName]"
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm SI] ne "NULL"} {
+        lappend elements [list flop [$inst getName]]
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[string match INV* [$master getName]]} {
+          lappend elements [list inverter {}]
+        }
+        set net [[$inst findITerm A] getNet]
+      } else {
+        error "write_chain_record: chain $chain passes [$inst getName] ([$master getName])"
+      }
+    }
+    set inversions 0
+    set position 0
+    foreach element [lreverse $elements] {
+      lassign $element kind name
+      if {$kind eq "flop"} {
+        puts $order "$chain\t$position\t[string map {\\ {}} $name]\t[expr {$inversions % 2}]"
+        incr position
+      }
+      incr inversions
+    }
+    puts $summary "$chain\tscan_in\[$chain\]\tscan_out\[$chain\]\t$position\t[expr {$inversions % 2}]\t[dict get $clocks $chain]"
+  }
+  close $summary
+  close $order
+}

@@ -239,6 +239,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# SCAN CHAIN RECORD
+write_chain_record [file join $build_dir scan chains.tsv] [file join $eco_dir scan]
+
 # FINAL LAYOUT
 set build_dir $eco_dir
 save_stage 6_final
