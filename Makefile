@@ -365,7 +365,7 @@ ECO_ENV = LEVEL=prs_partition BUILD_DIR=build/prs_partition THREADS=$(THREADS) E
 eco-sources:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb sim constraints designs scripts tools tests $(ECO_SRC)/
+	cp -r rtl model tb sim constraints designs scripts tools tests flow $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "apply $$patch"; \
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \

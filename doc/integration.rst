@@ -35,6 +35,21 @@ These notes give what the chip needs to place, connect, clock, test and power th
 
 The cell figures come from ``build/so_partition_full/report.json`` and ``build/so_cluster_full/report.json`` (the sign-off runs of these layouts in make-signoff-3) and the SLVT shares from ``make check-targets`` on the same layouts in that run. It gives 2,862 SLVT cells of 33,647 in the partition (8.5%) and 8,032 of 63,402 in the top (12.7%). The channel widths are those that ``make check-targets`` measures on the top's layout.
 
+Release 1.1: the programmable state limit
+-----------------------------------------
+
+Release 1.1 is release 1.0 with ECO 1, which adds the partition register ``LIMIT`` (0x04, bits 3:0, reset 15). Software can bound the states that a packet may use for each table set. At the reset value packets are parsed as in release 1.0, so software that never writes ``LIMIT`` sees one difference only: a request to address 0x04 now replies ``OK`` where it replied ``REGISTER``. The rule for packets in flight at a write is in "Partition registers" of the interface specification.
+
+For the chip the change is inside the partition:
+
+- The partition's pins, outline, abstract LEF, grid and clock tree are those of release 1.0. Its netlist, GDS, timing views and SPEF are new (57 cells added, 6 removed, none moved, 209 nets routed again, runs/eco-1.rst).
+- The partition's mean register latency is unchanged within 0.1 ps at SS and FF, so the top's delay cells ahead of the partition clock pins stay aimed. Its boundary paths gained about 1 ps: ``vec_ready`` to the beat clock gate is +2.9 ps at SS (+1.9 in release 1.0), ``hdr_valid`` to the input clock gate +5.1 ps (+4.0).
+- The top's layout, netlist and SPEF are release 1.0's byte for byte. Its GDS holds the ECO partition, and its timing views are written again against the ECO partition's views.
+- The scan chains are those of release 1.0, with the twelve new flops in chain 23 of each partition (296 flops, against 284). A tester's chain lengths and the expected shift data of that chain change accordingly.
+- Power rises by 0.015 mW a partition at the virus workload (estimate).
+
+``make signoff`` builds release 1.1 and ``make eco-handoff`` collects its files in ``build/handoff/state_limit/``, with the same names and contents as the files below. ``make signoff RELEASE=1.0`` and ``make handoff`` still give release 1.0.
+
 Hand-off files
 --------------
 
