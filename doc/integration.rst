@@ -476,6 +476,11 @@ The following figures are estimates:
 Open items
 ----------
 
+In release 1.1 (ECO 1, make-signoff-4) the partition gives SIGNOFF PASS with 30 checks, and ``signoff run --release`` passes on it too. The cluster passes 30 checks and is OPEN on one: the sign-off's frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF, netlist and SPEF byte for byte as released. ``make eco-top-unchanged`` holds those files to the release ones in its place, and the item stands in ``signoff/pending`` as a fault of the tool. With the release bars, which take no pending row, the cluster fails on that item alone. Every project check passes on the ECO layouts, and flat timing, skew, drop and hot spots read as in release 1.0 (``runs/make-signoff-4.rst``).
+
+The rest of this section is release 1.0's.
+
+
 Both levels pass the sign-off command in the release run make-signoff-3, a clean ``make signoff`` of commit ``faaec7a`` in which all 19 steps passed. The partition gives SIGNOFF PASS with 29 checks on the layout of run hot-spots-4, with setup +1.9 ps at SS and hold +9.7 ps at FF. The cluster gives SIGNOFF PASS with 30 checks on the layout of run top-route-4, run 10, with setup +9.2 ps at SS, hold +6.7 ps at FF and a drop of 1.68% on VDD and 1.80% on VSS at ``u_partition2`` against 2.1% (estimates). ``make signoff`` runs the sign-off without the release bars; ``signoff run --release`` on the same build then gave SIGNOFF PASS at both levels (29 checks for the partition in 834 s, 30 for the cluster in 2,050 s).
 
 The project's own checks that stayed open on run top-route-4, run 8 pass in the same run, and ``signoff/pending`` is empty at commit ``faaec7a``:
@@ -499,7 +504,7 @@ The items below stay open.
      - the worst bin, 1.90 times the mean, is only about 5% under the limit of 2, and no bad case with a denser placement was made. The item DR-27 of "Design review of the parser cluster" stays open.
      - hot-spots-4 in make-signoff-3, ``make hot-spots`` (estimate)
    * - floorplan check of the context-window regions
-     - ``make check-floorplan`` does not check the place, size and exclusivity of the regions, and the old region of 640 um2 would pass it. It passes on the partition of make-signoff-3 without looking at them. The item DR-32 of "Design review of the parser cluster" stays open.
-     - hot-spots-4 in make-signoff-3, ``make check-floorplan``
+     - closed after release 1.0: ``make check-floorplan`` now holds the regions' place, size and members (DR-32), and passes on the release and ECO layouts
+     - ``make check-floorplan``
 
 ``make signoff`` does not run the bad-input targets ``make virus-cases``, ``make flat-ir-cases`` and ``make hot-spots-cases``, so make-signoff-3 did not run them on these layouts.

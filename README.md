@@ -6,16 +6,16 @@ The cluster parses the packet headers of six 100GbE ports for one sixteenth of a
 
 The routed top (run top-route-4, run 10, rebuilt by `make signoff` from a clean checkout of `faaec7a`, and kept by ECO 1): six partitions in three rows of two with 12 um channels, the vector merge in the east strip, the configuration unit in the north strip, and the passing pipe's two stages along the south and north edges. The full layouts are in `runs/prs_cluster-final.png` and `runs/prs_partition-final.png` (the partition's two context-window regions show as the two boxes on its west side), and the ECO's 57 cells in `runs/prs_partition-state_limit.png`.
 
-**Status: release 1.1 (ECO 1, the programmable state limit) at commit `f2b6509`, release run make-signoff-4; release 1.0 stays at commit `faaec7a`, release run make-signoff-3.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off: the partition gives SIGNOFF PASS, and every project check passes on the ECO layouts (`runs/make-signoff-4.rst`). The top gives SIGNOFF OPEN, with one item open: the sign-off's frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF, netlist and SPEF byte for byte as released. That item stands in `signoff/pending` as a fault of the tool, and `make eco-top-unchanged` holds the three files to the release ones in its place. Every other check of the top passes, so release 1.1 is not signed off at the top until the frozen check can run. `make signoff RELEASE=1.0` signs off release 1.0's own layouts as make-signoff-3 did.
+**Status: release 1.0 stays at commit `faaec7a`, release run make-signoff-3. Release 1.1 (ECO 1, the programmable state limit) is built by commit `80a4d36` in run make-signoff-4 and signed off at the partition, but not at the top, so it is not marked as released.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off (`runs/make-signoff-4.rst`): the partition gives SIGNOFF PASS, also with `--release`, and every project check passes on the ECO layouts. The top passes every check but one and gives SIGNOFF OPEN: the sign-off's frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF, netlist and SPEF byte for byte as released. That item stands in `signoff/pending` as a fault of the tool, and `make eco-top-unchanged` holds the three files to the release ones in its place. `make signoff RELEASE=1.0` signs off release 1.0's own layouts as make-signoff-3 did.
 
 ## Targets and results
 
-Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-4 (commit `f2b6509`), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
+Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-4 (commit `80a4d36`; the release runs and DRC seeds on the build of commit `f2b6509`, whose layouts are the same files), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
 
 | target | specification | release 1.0 | release 1.1 (ECO 1) | step |
 |---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | PASS, 30 checks; `--release` RELEASE_P | `signoff_partition`, release run |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | OPEN: 29 checks pass, frozen open (tool); `--release` RELEASE_T | `signoff_cluster`, release run |
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | PASS, 30 checks; `--release` PASS (30 checks) | `signoff_partition`, release run |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | OPEN: 29 checks pass, frozen open (tool); `--release` FAIL on the frozen item alone, since the release bars take no pending row | `signoff_cluster`, release run |
 | ECO cells added, removed, moved | goals: at most 70 added, 0 moved | - | 57 added, 6 removed, 0 moved, 0 resized | `signoff_partition` (frozen) |
 | ECO nets rerouted | goal: at most 250 | - | 209 | `signoff_partition` (frozen) |
 | frozen items of the ECO | pins, pin order, outline, clock tree (partition); netlist, placement, wires (top) | - | partition: all hold, new flops' clocks excepted; top: files equal to release (own check) | `signoff_partition`, `cluster_unchanged` |
@@ -24,26 +24,26 @@ Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's
 | setup at SS, top (partitions by their views) | 0 ps or more | +9.2 ps | +9.2 ps | `signoff_cluster` |
 | hold at FF, top | 0 ps or more | +6.7 ps | +6.7 ps | `signoff_cluster` |
 | slew | 0.32 ns | met at every pin of both levels | met at every pin of both levels | `signoff_partition`, `signoff_cluster` |
-| flat timing, both levels | met at SS and FF in both modes | met | FLAT_T | `flat_timing` |
-| core clock skew, flat | 100 ps | 64.7 ps at SS, 57.2 ps at FF | FLAT_SKEW | `flat_skew` |
-| top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -4.4 ps at SS, -2.5 ps at FF | FLAT_MEAN | `flat_skew` |
-| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.13% VDD, 2.17% VSS (estimate) | FLAT_IR (estimate) | `flat_ir` |
-| hot spots | no 20 x 20 um bin over twice the mean | no bin over, worst 1.90 (estimate) | HOT (estimate) | `hot_spots` |
-| static drop, top alone | 2.1% (the limit's share) | 1.68% VDD, 1.80% VSS (estimate) | TOP_IR (estimate) | `signoff_cluster` |
-| static drop, partition alone | 0.3% (the limit's share) | 0.15% VDD, 0.24% VSS (estimate) | PART_IR (estimate) | `signoff_partition` |
-| power at the virus workload | (reported) | partition 37.13 mW, cluster 252.17 mW (estimate) | partition 37.15 mW, cluster POWER_T mW (estimate) | `signoff_partition`, `signoff_cluster` |
+| flat timing, both levels | met at SS and FF in both modes | met | met in both modes at SS and FF | `flat_timing` |
+| core clock skew, flat | 100 ps | 64.7 ps at SS, 57.2 ps at FF | 64.7 ps at SS, 57.2 ps at FF | `flat_skew` |
+| top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -4.4 ps at SS, -2.5 ps at FF | -4.5 ps at SS, -2.5 ps at FF | `flat_skew` |
+| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.13% VDD, 2.17% VSS (estimate) | 2.13% VDD, 2.17% VSS (estimate) | `flat_ir` |
+| hot spots | no 20 x 20 um bin over twice the mean | no bin over, worst 1.90 (estimate) | no bin over, worst 1.90 in a partition (estimate) | `hot_spots` |
+| static drop, top alone | 2.1% (the limit's share) | 1.68% VDD, 1.80% VSS (estimate) | 1.68% VDD, 1.80% VSS (estimate) | `signoff_cluster` |
+| static drop, partition alone | 0.3% (the limit's share) | 0.15% VDD, 0.24% VSS (estimate) | 0.15% VDD, 0.25% VSS (estimate) | `signoff_partition` |
+| power at the virus workload | (reported) | partition 37.13 mW, cluster 252.17 mW (estimate) | partition 37.15 mW, cluster 252.26 mW (estimate) | `signoff_partition`, `signoff_cluster` |
 | port throughput | 200 Mpps | 200.0 Mpps | 200.0 Mpps | bench `+test=throughput` |
 | cluster throughput | 893 Mpps | 1000.0 Mpps | 1000.0 Mpps | bench `+test=throughput` |
 | mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | pass at both levels | both sign-off runs |
 | coverage | 90% of lines and branches | pass at both levels | pass at both levels | both sign-off runs |
 | partition cells | about 26,000 | 24,883 logic cells, 33,647 placed | 24,925 logic cells, 33,698 placed | `signoff_partition` |
 | top's own cells | about 13,000 | 15,455 logic cells at synthesis, 63,402 placed (9,378 um2) | unchanged | `signoff_cluster` |
-| partition outline | about 2:1, 48% utilization; die at most 20,400 um2 | 200.66 x 100.71 um (20,209 um2), 48.0% final | unchanged, PART_UTIL final | `partition_targets` |
+| partition outline | about 2:1, 48% utilization; die at most 20,400 um2 | 200.66 x 100.71 um (20,209 um2), 48.0% final | unchanged, 48.0% final | `partition_targets` |
 | top outline | about 1.2:1, channels at most 12 um; die at most 168,000 um2 | 449.33 x 370.17 um (166,330 um2, 1.21:1), channels at most 11.994 um | unchanged | `cluster_targets` |
-| SLVT share | at most 35% per level | partition 8.5%, top 12.7% | PART_SLVT, top 12.7% | `partition_targets`, `cluster_targets` |
-| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; SCAN | `partition_scan_shift`, `cluster_scan_shift` |
-| BIST on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | BIST | `bist_netlist`, `bist_cluster_netlist` |
-| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | DRC_SEEDS | release run |
+| SLVT share | at most 35% per level | partition 8.5%, top 12.7% | partition 8.5%, top 12.7% | `partition_targets`, `cluster_targets` |
+| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; shift through every chain (24 of 24, 164 of 164) | `partition_scan_shift`, `cluster_scan_shift` |
+| partition healthy and 11 faults; cluster healthy and four faulty SRAMs on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | `bist_netlist`, `bist_cluster_netlist` |
+| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: TOP_SEEDS | release run |
 
 ## What is closed and what is open
 
@@ -60,11 +60,11 @@ Mutants that the sign-off's draw has shown surviving, and how each is answered (
 
 | mutant | answer |
 |---|---|
-| `prs_table_port.sv:182` (`rst_n` stuck at 1 in the BIST start) | caught by `+test=core_reset` (a BIST start met by a one-edge reset in test mode) |
-| `prs_table_port.sv:113`, a bit of the `REGISTER_BIST` constant inverted (top) | caught by `+test=errors` |
-| `prs_mbist.sv:93` (`step != 2'd1` stuck at 1, in the write) | writes the value already stored while the SRAMs are healthy; caught by the BIST fault test (`scripts/run_bist_fault.sh`), which no sign-off bench run can be, since the bench does not reach inside the design |
-| `prs_mbist.sv:188` (`start` stuck at 0 in the fail logic), `prs_mbist.sv:162` (`check_address[5]` stuck at 0) | change only the fail flag and the recorded address, which stay 0 with healthy SRAMs; caught by the BIST fault test |
-| `prs_table_port.sv:113` (the `REGISTER_BIST` match stuck at 1, partition) | changes only the BIST register's SRAM and address fields, which are 0 with healthy SRAMs; caught by the BIST fault test |
+| `prs_table_port.sv:182` (`rst_n` stuck at 1 in the partition healthy and 11 faults; cluster healthy and four faulty SRAMs start) | caught by `+test=core_reset` (a partition healthy and 11 faults; cluster healthy and four faulty SRAMs start met by a one-edge reset in test mode) |
+| `prs_table_port.sv:113`, a bit of the `REGISTER_partition healthy and 11 faults; cluster healthy and four faulty SRAMs` constant inverted (top) | caught by `+test=errors` |
+| `prs_mbist.sv:93` (`step != 2'd1` stuck at 1, in the write) | writes the value already stored while the SRAMs are healthy; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test (`scripts/run_bist_fault.sh`), which no sign-off bench run can be, since the bench does not reach inside the design |
+| `prs_mbist.sv:188` (`start` stuck at 0 in the fail logic), `prs_mbist.sv:162` (`check_address[5]` stuck at 0) | change only the fail flag and the recorded address, which stay 0 with healthy SRAMs; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test |
+| `prs_table_port.sv:113` (the `REGISTER_partition healthy and 11 faults; cluster healthy and four faulty SRAMs` match stuck at 1, partition) | changes only the partition healthy and 11 faults; cluster healthy and four faulty SRAMs register's SRAM and address fields, which are 0 with healthy SRAMs; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test |
 | `prs_vector_output.sv:123` (`load_beat` stuck at 1) | equivalent at the cluster's ports: the top samples the status only when it takes the second beat, which it always takes in the cycle the mutant matches the original |
 
 ## Layout of the repository
@@ -93,4 +93,4 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `1a822d2` it gave 28 passed, 0 failed in 19 minutes on 4 threads, beside another run.
 
-`make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, BIST on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps and the virus workload. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
+`make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, partition healthy and 11 faults; cluster healthy and four faulty SRAMs on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps and the virus workload. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
