@@ -1,7 +1,7 @@
 ECO 1: the programmable state limit on the routed release layouts
 =================================================================
 
-Release 1.0 (commit ``faaec7a``) is frozen. ECO 1 adds the ``LIMIT`` register of the plan's section "ECO 1: programmable state limit" to every partition, as a scripted stage on the routed release partition, and signs the top off again on its release layout with the ECO partition's views and GDS. The figures below are from the working build, whose release layouts are those of make-signoff-3 (the same DEF, netlist and SPEF, byte for byte), at commit ``846d723``.
+Release 1.0 (commit ``faaec7a``) is frozen. ECO 1 adds the ``LIMIT`` register of the plan's section "ECO 1: programmable state limit" to every partition, as a scripted stage on the routed release partition, and signs the top off again on its release layout with the ECO partition's views and GDS. The figures below are from the working build, whose release layouts are those of make-signoff-3 (the same DEF, netlist and SPEF, byte for byte), with the ECO stage and patches of commit ``ef428ab`` (the bench of ``f2b6509``, whose figures at sign-off are the same).
 
 The synthesized change
 ----------------------
@@ -81,7 +81,7 @@ The ECO leaves the top's DEF, netlist and SPEF byte for byte as released, and th
 DRC windows
 -----------
 
-The DRC deck runs on a sample of windows. On the ECO partition, the whole run and two runs of ``--only drc`` with ``--seed 2`` and ``--seed 3`` each ran on 47 of 231 windows and passed, with 104 windows covered in all (``scripts/drc_windows.py``). The top's seeds are run on the release build.
+The DRC deck runs on a sample of windows. On the ECO partition, the whole run and two runs of ``--only drc`` with ``--seed 2`` and ``--seed 3`` each ran on 47 of 231 windows and passed, with 104 windows covered in all (``scripts/drc_windows.py``). On the build of the first clean run the same held, and the top's whole run and its seeds 2 and 3 each ran on 342 of 1,710 windows and passed, 626 windows in all (``runs/make-signoff-4.rst``).
 
 What was not checked here
 -------------------------

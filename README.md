@@ -43,7 +43,7 @@ Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's
 | SLVT share | at most 35% per level | partition 8.5%, top 12.7% | partition 8.5%, top 12.7% | `partition_targets`, `cluster_targets` |
 | scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; shift through every chain (24 of 24, 164 of 164) | `partition_scan_shift`, `cluster_scan_shift` |
 | partition healthy and 11 faults; cluster healthy and four faulty SRAMs on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | `bist_netlist`, `bist_cluster_netlist` |
-| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: TOP_SEEDS | release run |
+| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: the whole run and `--seed 2` and `3` pass, 626 of 1,710 windows in all | release run |
 
 ## What is closed and what is open
 
