@@ -501,3 +501,25 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 19 steps pass; both levels SIGNOFF PASS, also with ``--release``; the layouts of hot-spots-4 and top-route-4 run 10
      - ``make-signoff-3.rst``; pictures ``prs_*-final.png``, ``prs_cluster-units.png``, ``ir-VDD.png``, ``ir-VSS.png``
+   * - eco-1 (working build)
+     - ``ef428ab``
+     - prs_partition ECO on the release layout; top kept
+     - ECO stage, whole sign-off at both levels
+     - +2.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - none (incremental route of the touched nets)
+     - 0
+     - 57 cells added, 6 removed, 0 moved, 209 nets rerouted; partition SIGNOFF PASS, top OPEN on the frozen check alone (tool)
+     - ``eco-1.rst``; picture ``prs_partition-state_limit.png``
+   * - make-signoff-4 (release 1.1 run)
+     - ``80a4d36``
+     - both, from a clean checkout
+     - ``make signoff`` (release 1.0 layouts, ECO 1, its sign-off and own checks); ``--release`` and DRC seeds on the first clean run's build
+     - +2.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route, release 1.0's)
+     - 0
+     - 22 steps pass; partition SIGNOFF PASS (also with ``--release``), top SIGNOFF OPEN on the frozen check alone (tool); flat timing met, skew 64.7 / 57.2 ps, flat drop 2.13% / 2.17%, hot spots worst 1.90
+     - ``make-signoff-4.rst``

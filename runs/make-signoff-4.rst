@@ -1,7 +1,7 @@
 Make signoff 4: release 1.1, ECO 1 from a clean checkout
 ========================================================
 
-``make signoff`` ran from a fresh clone of commit ``80a4d36`` with an empty build folder, on eight threads, beside other work on the machine (the release runs and DRC seeds below, on the build of the first clean run). It rebuilt release 1.0's layouts, made ECO 1 on the routed partition, ran the sign-off command on the ECO's configurations, and then the project's own checks on the ECO layouts. It took TOTAL.
+``make signoff`` ran from a fresh clone of commit ``80a4d36`` with an empty build folder, on eight threads, beside other work on the machine (the release runs and DRC seeds below, on the build of the first clean run). It rebuilt release 1.0's layouts, made ECO 1 on the routed partition, ran the sign-off command on the ECO's configurations, and then the project's own checks on the ECO layouts. All 22 steps passed, in 105 minutes 48 seconds (6,348 s).
 
 A first clean run of commit ``f2b6509`` had come through the same layouts and both sign-off runs, and failed six own checks: five found no scan chain record beside the ECO's layouts, and the virus workload's activity reader could not find ``flow/`` in the patched copy of the sources. The ECO stage now writes the record of its chains and the top keeps its release record (``efa2590``), and the copy takes ``flow/`` (``80a4d36``). Neither change touches a layout: the ECO partition's DEF is the same file in both runs and in the working build (sha256 ``0f8b776c63568a44...``), and so are the top's.
 
@@ -11,7 +11,57 @@ A first clean run of commit ``f2b6509`` had come through the same layouts and bo
    * - step
      - verdict
      - wall time
-STEPS
+   * - release 1.0 partition to GDS, views, netlist, SPEF, SDC
+     - PASS
+     - 487 s
+   * - release 1.0 top to GDS, views, netlist, SPEF, SDC
+     - PASS
+     - 1105 s
+   * - ECO 1: patched sources, synthesis, chains, target netlist, ECO stage, GDS, views, latency report, top GDS and views, hand-off
+     - PASS: 57 cells added, 6 removed; the ECO DEF is the working build's file
+     - 233 s
+   * - ``signoff_partition``
+     - PASS: SIGNOFF PASS prs_partition-state_limit, 30 checks (setup +2.9 ps at SS, hold +9.7 ps at FF, drop 0.147% VDD and 0.245% VSS, power 37.15 mW; frozen: 57 added, 0 moved, 209 nets rerouted; goals pass)
+     - 1079 s
+   * - ``signoff_cluster``
+     - PASS step: SIGNOFF OPEN prs_cluster-state_limit, 30 checks pass, frozen open (tool) (setup +9.2 ps, hold +6.7 ps, drop 1.677% VDD and 1.797% VSS, power 252.26 mW)
+     - 1763 s
+   * - ``cluster_unchanged``, ``cluster_unchanged_case``
+     - PASS: the top's DEF, netlist and SPEF equal the release files; the copy with a moved cell fails
+     - 1, 1 s
+   * - ``partition_floorplan``, ``partition_targets``, ``cluster_targets``
+     - PASS (regions as planned with all members; partition 48.0% utilization, SLVT 8.5%, chains of at most 296; top unchanged)
+     - 8, 6, 2 s
+   * - ``partition_scan_shift``, ``cluster_scan_shift``
+     - PASS: 24 of 24 chains, 164 of 164 chains
+     - 1, 3 s
+   * - ``bist_netlist``, ``bist_cluster_netlist``
+     - PASS: healthy and 11 fault cases on the partition's netlist; healthy and four faulty SRAMs on the cluster's
+     - 15, 13 s
+   * - ``fourstate``
+     - PASS
+     - 1 s
+   * - ``flat_timing``
+     - PASS: met in both modes at SS and FF
+     - 118 s
+   * - ``flat_skew``
+     - PASS: skew 64.7 ps at SS and 57.2 ps at FF; the top's mean -4.5 ps and -2.5 ps from the flat mean
+     - 56 s
+   * - ``flat_ir``
+     - PASS: 2.134% VDD, 2.172% VSS at 1.25 times the virus power (estimate)
+     - 876 s
+   * - ``flat_ir_reconcile``
+     - PASS: the top alone within 10% of its sign-off drop
+     - 417 s
+   * - ``hot_spots``
+     - PASS: no bin over, worst 1.90 in u_partition3 (estimate)
+     - 11 s
+   * - ``ir_maps``
+     - PASS
+     - 8 s
+   * - ``virus``
+     - PASS: the workload on the RTL and both ECO netlists
+     - 144 s
 
 Release bars and DRC seeds
 --------------------------
