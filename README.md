@@ -42,7 +42,7 @@ Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's
 | top outline | about 1.2:1, channels at most 12 um; die at most 168,000 um2 | 449.33 x 370.17 um (166,330 um2, 1.21:1), channels at most 11.994 um | unchanged | `cluster_targets` |
 | SLVT share | at most 35% per level | partition 8.5%, top 12.7% | partition 8.5%, top 12.7% | `partition_targets`, `cluster_targets` |
 | scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; shift through every chain (24 of 24, 164 of 164) | `partition_scan_shift`, `cluster_scan_shift` |
-| partition healthy and 11 faults; cluster healthy and four faulty SRAMs on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | `bist_netlist`, `bist_cluster_netlist` |
+| BIST on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | `bist_netlist`, `bist_cluster_netlist` |
 | DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: the whole run and `--seed 2` and `3` pass, 626 of 1,710 windows in all | release run |
 
 ## What is closed and what is open
@@ -60,11 +60,11 @@ Mutants that the sign-off's draw has shown surviving, and how each is answered (
 
 | mutant | answer |
 |---|---|
-| `prs_table_port.sv:182` (`rst_n` stuck at 1 in the partition healthy and 11 faults; cluster healthy and four faulty SRAMs start) | caught by `+test=core_reset` (a partition healthy and 11 faults; cluster healthy and four faulty SRAMs start met by a one-edge reset in test mode) |
-| `prs_table_port.sv:113`, a bit of the `REGISTER_partition healthy and 11 faults; cluster healthy and four faulty SRAMs` constant inverted (top) | caught by `+test=errors` |
-| `prs_mbist.sv:93` (`step != 2'd1` stuck at 1, in the write) | writes the value already stored while the SRAMs are healthy; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test (`scripts/run_bist_fault.sh`), which no sign-off bench run can be, since the bench does not reach inside the design |
-| `prs_mbist.sv:188` (`start` stuck at 0 in the fail logic), `prs_mbist.sv:162` (`check_address[5]` stuck at 0) | change only the fail flag and the recorded address, which stay 0 with healthy SRAMs; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test |
-| `prs_table_port.sv:113` (the `REGISTER_partition healthy and 11 faults; cluster healthy and four faulty SRAMs` match stuck at 1, partition) | changes only the partition healthy and 11 faults; cluster healthy and four faulty SRAMs register's SRAM and address fields, which are 0 with healthy SRAMs; caught by the partition healthy and 11 faults; cluster healthy and four faulty SRAMs fault test |
+| `prs_table_port.sv:182` (`rst_n` stuck at 1 in the BIST start) | caught by `+test=core_reset` (a BIST start met by a one-edge reset in test mode) |
+| `prs_table_port.sv:113`, a bit of the `REGISTER_BIST` constant inverted (top) | caught by `+test=errors` |
+| `prs_mbist.sv:93` (`step != 2'd1` stuck at 1, in the write) | writes the value already stored while the SRAMs are healthy; caught by the BIST fault test (`scripts/run_bist_fault.sh`), which no sign-off bench run can be, since the bench does not reach inside the design |
+| `prs_mbist.sv:188` (`start` stuck at 0 in the fail logic), `prs_mbist.sv:162` (`check_address[5]` stuck at 0) | change only the fail flag and the recorded address, which stay 0 with healthy SRAMs; caught by the BIST fault test |
+| `prs_table_port.sv:113` (the `REGISTER_BIST` match stuck at 1, partition) | changes only the BIST register's SRAM and address fields, which are 0 with healthy SRAMs; caught by the BIST fault test |
 | `prs_vector_output.sv:123` (`load_beat` stuck at 1) | equivalent at the cluster's ports: the top samples the status only when it takes the second beat, which it always takes in the cycle the mutant matches the original |
 
 ## Layout of the repository
@@ -93,4 +93,4 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `1a822d2` it gave 28 passed, 0 failed in 19 minutes on 4 threads, beside another run.
 
-`make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, partition healthy and 11 faults; cluster healthy and four faulty SRAMs on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps and the virus workload. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
+`make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, BIST on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps and the virus workload. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
