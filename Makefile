@@ -207,11 +207,13 @@ flat-skew: flat-levels
 
 # Two bad copies of the partition's parasitics, each of which must fail: one without the
 # net of an output port, which the timing must refuse to read, and one with a leaf clock net
-# made 40 times as resistive, which must break the skew target. The skew is taken at FF,
+# made 200 times as resistive, which must break the skew target (at 40 times, the skew of
+# the final layouts stayed at 72 ps, under its 100 ps). The skew is taken at FF,
 # where the whole cluster met it. FLAT_CASE_TOP=prs_partition runs them on the partition
 # alone.
 FLAT_CASE_PORT_NET = vec_valid
 FLAT_CASE_CLOCK_NET = clknet_leaf_0_core_clk
+FLAT_CASE_FACTOR = 200
 FLAT_CASE_SPEF ?= $(FLAT_PARTITION)/6_final.spef
 FLAT_CASE_TOP ?= prs_cluster
 ifeq ($(FLAT_CASE_TOP),prs_partition)
@@ -222,7 +224,8 @@ endif
 
 flat-cases: flat-levels
 	tests/cases/flat_bad_spef.sh missing $(FLAT_CASE_PORT_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/missing.spef
-	tests/cases/flat_bad_spef.sh resistive $(FLAT_CASE_CLOCK_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/resistive.spef
+	tests/cases/flat_bad_spef.sh resistive $(FLAT_CASE_CLOCK_NET) $(FLAT_CASE_SPEF) $(FLAT_DIR)/cases/resistive.spef \
+	  $(FLAT_CASE_FACTOR)
 	@$(FLAT_CASE_RUN)=$(FLAT_DIR)/cases/missing.spef MODE=func CORNER=SS REPORT=$(FLAT_DIR)/cases/missing.txt \
 	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/cases/missing.log 2>&1; \
 	status=$$?; grep '^FLAT ERROR' $(FLAT_DIR)/cases/missing.log; \
