@@ -328,6 +328,22 @@ signoff:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# VIEW CORNERS
+# Each level's slow, typical and fast views, written one corner a session, must hold the same
+# delay arcs, falling from slow to fast, with the fast clock-to-output well under the slow.
+# VIEW_CORNERS_DIR names another level's or the ECO's views.
+VIEW_CORNERS_DIR ?= $(VIEWS_DIR)
+
+.PHONY: check-view-corners check-view-corners-case
+
+check-view-corners:
+	scripts/check_view_corners.py --slow $(VIEW_CORNERS_DIR)/$(LEVEL)_ss.lib \
+	  --typical $(VIEW_CORNERS_DIR)/$(LEVEL)_tt.lib --fast $(VIEW_CORNERS_DIR)/$(LEVEL)_ff.lib
+
+# The same views with the fast view made from the slow one must fail.
+check-view-corners-case:
+	tests/cases/view_corners_mixed.sh $(VIEW_CORNERS_DIR) $(LEVEL) $(BUILD_DIR)/cases/view_corners
+
 # POWER VIRUS
 # The bench's virus workload on the RTL and on the final netlists of both levels, after
 # make finish at each. Its activity for power analysis lands in build/virus: the partition's

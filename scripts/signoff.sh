@@ -64,6 +64,9 @@ if [[ $release == 1.0 ]]; then
   step hot_spots make hot-spots
   step ir_maps make ir-maps
   step virus make virus
+  step partition_view_corners make check-view-corners LEVEL=prs_partition
+  step cluster_view_corners make check-view-corners LEVEL=prs_cluster
+  step view_corners_case make check-view-corners-case LEVEL=prs_partition
 else
   # ECO 1 ON THE RELEASE LAYOUTS
   step eco make eco-handoff
@@ -105,6 +108,9 @@ else
   step ir_maps make ir-maps
   step virus $eco/src/scripts/run_virus.sh --out "$PWD/build/virus" --partition-netlist "$partition/6_final.v" \
     --cluster-netlist "$cluster/6_final.v"
+  step partition_view_corners make check-view-corners LEVEL=prs_partition VIEW_CORNERS_DIR=$eco/prs_partition/abstract
+  step cluster_view_corners make check-view-corners LEVEL=prs_cluster VIEW_CORNERS_DIR=$eco/prs_cluster/abstract
+  step view_corners_case make check-view-corners-case LEVEL=prs_partition VIEW_CORNERS_DIR=$eco/prs_partition/abstract
 fi
 
 if ((failed)); then
