@@ -523,3 +523,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 22 steps pass; partition SIGNOFF PASS (also with ``--release``), top SIGNOFF OPEN on the frozen check alone (tool); flat timing met, skew 64.7 / 57.2 ps, flat drop 2.13% / 2.17%, hot spots worst 1.90
      - ``make-signoff-4.rst``
+   * - make-signoff-5 (release 1.1 run, new machine)
+     - ``d1e3bc3``
+     - both, from a clean checkout
+     - ``make signoff`` with signoff 1.6d; ``--release`` and the bad-input targets on its build
+     - +2.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route, release 1.0's)
+     - 0
+     - 22 steps pass in 59 min; the same layout files and figures as make-signoff-4; partition SIGNOFF PASS (also with ``--release``), top SIGNOFF OPEN on the frozen check alone (tool)
+     - ``make-signoff-5.rst``
