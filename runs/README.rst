@@ -534,3 +534,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 22 steps pass in 59 min; the same layout files and figures as make-signoff-4; partition SIGNOFF PASS (also with ``--release``), top SIGNOFF OPEN on the frozen check alone (tool)
      - ``make-signoff-5.rst``
+   * - make-signoff-6 (release 1.1 run)
+     - ``90578c3``
+     - both, from a clean checkout
+     - ``make signoff`` with the view corners check
+     - +2.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route, release 1.0's)
+     - 0
+     - 25 steps pass in 68 min; the same layout files and figures as make-signoff-5; partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen check alone (tool)
+     - ``make-signoff-6.rst``
