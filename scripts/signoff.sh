@@ -77,8 +77,8 @@ else
   step signoff_cluster signoff run signoff/prs_cluster_state_limit.toml --out build/so_cluster_state_limit
 
   # OWN CHECKS ON THE ECO LAYOUTS
-  # The top keeps its release layout, which the sign-off's frozen check can't compare with
-  # itself, so the files are compared here, and a moved cell must fail.
+  # The top keeps its release layout, so its configuration has no [frozen] table: its files
+  # are held to the release files here, and a moved cell must fail.
   step cluster_unchanged make eco-top-unchanged
   step cluster_unchanged_case make eco-top-unchanged-case
 
