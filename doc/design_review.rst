@@ -235,8 +235,8 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The partition's worst setup at the release sign-off is +1.9 ps (``vec_ready`` to the beat clock gate's enable, against the gate's early clock). An ECO that adds sinks to clock leaves and routes nearby wires again can move it by more, and a frozen table of pins, pin order and outline alone would not see it. The top's delay cells ahead of the partition clock pins were chosen from release 1.0's latency report and can't be aimed again if the top keeps its netlist and wires.
      - major
      - The partition's frozen table also keeps ``clock_tree``, with only the new flops' clock connections excepted. Every unchanged net keeps its wires and only touched nets are routed. The boundary gate paths and the latency report are recorded before and after. The top's delay-cell aim is checked against the new report, and a failing boundary path would be a routed ECO of the top.
-     - Sign-off of ``prs_partition-state_limit`` (frozen: pins, pin order, outline and clock tree hold; 209 nets rerouted; setup +2.9 ps on the gate path against +1.9, latency report within 0.1 ps) in make-signoff-4, and before and after figures in ``runs/eco-1.rst``. The top's frozen check of ``prs_cluster-state_limit`` can't run, since the top's layout equals its start byte for byte; ``make eco-top-unchanged`` holds its DEF, netlist and SPEF to the release files instead, and the row stays open until the frozen check runs.
-     - open
+     - Sign-off of ``prs_partition-state_limit`` (frozen: pins, pin order, outline and clock tree hold; 209 nets rerouted; setup +2.9 ps on the gate path against +1.9, latency report within 0.1 ps) in make-signoff-4, and before and after figures in ``runs/eco-1.rst``. The top keeps the release layout, so ``prs_cluster-state_limit`` freezes nothing (its frozen check reads not applicable) and ``make eco-top-unchanged``, a step of every ``make signoff``, holds the top's DEF, netlist and SPEF to the release files byte for byte; a copy with one cell moved one site fails it. ``prs_cluster-state_limit`` gives SIGNOFF PASS in make-signoff-7.
+     - closed
    * - DR-38
      - The rule for packets in flight was stated for one write. With ``vec_ready`` low a window waits in the queue while ``LIMIT`` is written to 3 and then to 7. Its start state issues after the second write, so it uses 7, which the rule (old or new value of one write, never a third) forbids.
      - major

@@ -476,9 +476,9 @@ The following figures are estimates:
 Open items
 ----------
 
-In release 1.1 (ECO 1, make-signoff-4) the partition gives SIGNOFF PASS with 30 checks, and ``signoff run --release`` passes on it too. The cluster passes 30 checks and is OPEN on one: the sign-off's frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF, netlist and SPEF byte for byte as released. ``make eco-top-unchanged`` holds those files to the release ones in its place, and the item stands in ``signoff/pending`` as a fault of the tool. With the release bars, which take no pending row, the cluster fails on that item alone. Every project check passes on the ECO layouts, and flat timing, skew, drop and hot spots read as in release 1.0 (``runs/make-signoff-4.rst``). Run make-signoff-5, on a new machine with version 1.6d of the sign-off command, rebuilt the same layout files and gave the same figures; the frozen check stops there as before (``runs/make-signoff-5.rst``).
+Release 1.1 (ECO 1) is signed off in the release run make-signoff-7, a clean ``make signoff`` of commit ``adc063b`` in which all 25 steps passed: ``prs_partition-state_limit`` and ``prs_cluster-state_limit`` each give SIGNOFF PASS with 30 checks, and ``signoff run --release`` passes on both. The top freezes nothing in its sign-off configuration, because its layout is the release layout: ECO 1 leaves the top's DEF, netlist and SPEF byte for byte as released, and ``make eco-top-unchanged``, a step of ``make signoff``, holds them to the release files and fails the run if they differ. A top ECO that changes the top's layout would freeze it again, started at the release top. Every project check passes on the ECO layouts, and flat timing, skew, drop and hot spots read as in release 1.0 (``runs/make-signoff-7.rst``). Runs make-signoff-4 to make-signoff-6 gave the same layout files and figures, with the top OPEN on a frozen table that the configuration then held and that the sign-off refused to judge on a layout equal to its start.
 
-Each level's timing views are written in a session with one corner loaded, and from constraints without ``set_driving_cell``, so that the fast view carries the fast corner's clock-to-output: ``make check-view-corners`` reads the three views of a level and found the fast clock-to-output and clock tree arcs at 0.49 to 0.59 times the slow ones at both levels, in release 1.0 and in the ECO (make-signoff-5's build).
+Each level's timing views are written in a session with one corner loaded, and from constraints without ``set_driving_cell``, so that the fast view carries the fast corner's clock-to-output: ``make check-view-corners`` reads the three views of a level and found the fast clock-to-output and clock tree arcs at 0.49 to 0.59 times the slow ones at both levels, in release 1.0 and in the ECO (make-signoff-5's build, and the ECO again in make-signoff-7).
 
 The rest of this section is release 1.0's.
 

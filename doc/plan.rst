@@ -806,7 +806,7 @@ The changes to the RTL, the model and the bench are patches in ``eco/state_limit
 
 The release layout's worst setup path at sign-off had only 1.9 ps, from ``vec_ready`` to the beat clock gate of the vector output, timed against the gate's early clock. A few ps of clock or wire change would break it, so the ECO keeps the clock tree and every unchanged net's wires. Its own sign-off configuration (``signoff/prs_partition_state_limit.toml``, named ``prs_partition-state_limit``) includes the specification's limits of the partition unchanged, and holds pins, pin order, outline and clock tree frozen against the release layout, with the new flops' clock connections as the only exception.
 
-The top is not laid out again. Its sign-off configuration for the ECO (``prs_cluster-state_limit``) takes the release top layout, the ECO partition's views and GDS, and a frozen table that keeps the top's netlist, placement and wires. The delay cells ahead of the partition clock pins were chosen from release 1.0's latency report. The ECO's report is compared with it before the top is signed off. Only if a boundary path or the top's mean arrival then fails would the top get a routed ECO of its own. Without one, the top's DEF, netlist and SPEF stay the release files byte for byte. The sign-off's frozen check refuses a layout that equals its start, so ``make eco-top-unchanged`` holds the three files to the release ones, and the frozen item stays in the pending list as a fault of the tool.
+The top is not laid out again. Its sign-off configuration for the ECO (``prs_cluster-state_limit``) takes the release top layout with the ECO partition's views and GDS. The delay cells ahead of the partition clock pins were chosen from release 1.0's latency report. The ECO's report is compared with it before the top is signed off. Only if a boundary path or the top's mean arrival then fails would the top get a routed ECO of its own. Without one, the top's DEF, netlist and SPEF stay the release files byte for byte, and its configuration freezes nothing: the sign-off's frozen check compares a layout that a fix or an ECO has changed with its start, and a layout compared with itself would prove nothing. ``make eco-top-unchanged`` holds the three files to the release files instead, with a bad case in which one cell has moved one site, and ``make signoff`` fails if they differ. A top ECO that changes the top's layout gets a ``[frozen]`` table again, started at the release top.
 
 Verification of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -545,3 +545,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 25 steps pass in 68 min; the same layout files and figures as make-signoff-5; partition SIGNOFF PASS, top SIGNOFF OPEN on the frozen check alone (tool)
      - ``make-signoff-6.rst``
+   * - make-signoff-7 (release 1.1 run)
+     - ``adc063b``
+     - both, from a clean checkout
+     - ``make signoff``, the top's ECO configuration without a frozen table; ``--release`` and DRC seeds 2 and 3 at both levels on its build
+     - +2.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route, release 1.0's)
+     - 0
+     - 25 steps pass in 73 min; the same layout files and figures as make-signoff-6; both levels SIGNOFF PASS, also with ``--release``
+     - ``make-signoff-7.rst``

@@ -71,12 +71,12 @@ The two gate paths gained about 1.1 ps each, in setup and hold alike, so the shi
 Sign-off of the top
 -------------------
 
-The top is not laid out again. ``signoff run signoff/prs_cluster_state_limit.toml --record`` on the release top with the ECO partition's views and GDS gave 29 checks passed, among them levels (the partition's ECO run), slack (setup +9.2 ps, hold +6.7 ps, as in release 1.0), clocks, drc, lvs and ir (1.797% against 1.796%). Power is 252.26 mW against 252.17 (estimates). Its verdict is ``SIGNOFF OPEN``, for one item only::
+The top is not laid out again. ``signoff run signoff/prs_cluster_state_limit.toml --record`` on the release top with the ECO partition's views and GDS gave 29 checks passed, among them levels (the partition's ECO run), slack (setup +9.2 ps, hold +6.7 ps, as in release 1.0), clocks, drc, lvs and ir (1.797% against 1.796%). Power is 252.26 mW against 252.17 (estimates). The configuration then held a ``[frozen]`` table that kept the top's netlist, placement and wires, and the verdict was ``SIGNOFF OPEN``, for that item only::
 
     OPEN  frozen       0 of 1 items passed
             error run: frozen.start is the final layout itself
 
-The ECO leaves the top's DEF, netlist and SPEF byte for byte as released, and the frozen check refuses to compare a layout with an equal start. The item stands in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-top-unchanged`` holds the three files to the release ones (all equal). Its bad case, a copy of the DEF with one cell moved one site, fails it.
+The ECO leaves the top's DEF, netlist and SPEF byte for byte as released, and the frozen check compares a layout that a fix or an ECO has changed with its start: a layout compared with itself proves nothing. The table was the wrong request for a layout that the ECO leaves as it is, so it is gone from the configuration, which now freezes nothing (the frozen check reads not applicable). ``make eco-top-unchanged`` holds the three files to the release ones in every ``make signoff`` and fails the run if they differ. Its bad case, a copy of the DEF with one cell moved one site, fails it. The top's verdict with that configuration is in ``make-signoff-7.rst``. A top ECO that changes the top's layout would get a ``[frozen]`` table again, started at the release top.
 
 DRC windows
 -----------
