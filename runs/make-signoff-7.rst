@@ -118,7 +118,7 @@ On this run's build, each in its own output folder:
    * - ``signoff run signoff/prs_cluster_state_limit.toml --release``
      - SIGNOFF PASS prs_cluster-state_limit, 30 checks; not applicable: frozen, antenna, rebuilt, faults (1,510 s)
 
-A first start of the top's release run, beside this run's ``flat_ir`` step and the partition's release run and seeds, was stopped after 171 s by the kernel for want of memory (exit 137), before any check had judged the layout. It ran again alone after ``make signoff`` had ended, and that run is the one above. The top's sign-off does not go beside the flat drop analysis on this machine.
+A first start of the top's release run, beside this run's ``flat_ir`` step and the partition's release run and seeds, was stopped after 171 s by the kernel for want of memory (exit 137), before any check had judged the layout. It ran again alone after ``make signoff`` had ended, and that run is the one above. The release runs of both levels and a DRC seed beside the flat drop analysis were too much for this machine's 47 GB; the flat drop analysis alone took about 8 GB in make-signoff-8.
 
 DRC seeds
 ---------
