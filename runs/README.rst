@@ -556,3 +556,14 @@ One row per run that reached a stage. Figures at SS with 5% derate and 30 ps unc
      - 0
      - 25 steps pass in 73 min; the same layout files and figures as make-signoff-6; both levels SIGNOFF PASS, also with ``--release``
      - ``make-signoff-7.rst``
+   * - make-signoff-8 (release 1.0's sign-off)
+     - ``adc063b``
+     - both, from a clean checkout
+     - ``make signoff RELEASE=1.0``
+     - +1.9 (partition), +9.2 (top)
+     - 0
+     - +9.7 (partition), +6.7 (top)
+     - 3 tracks (top, global route)
+     - 0
+     - 22 steps pass in 104 min; both levels SIGNOFF PASS on release 1.0's layouts, with make-signoff-3's figures
+     - ``make-signoff-8.rst``

@@ -6,25 +6,25 @@ The cluster parses the packet headers of six 100GbE ports for one sixteenth of a
 
 The routed top (run top-route-4, run 10, rebuilt by `make signoff` from a clean checkout of `faaec7a`, and kept by ECO 1): six partitions in three rows of two with 12 um channels, the vector merge in the east strip, the configuration unit in the north strip, and the passing pipe's two stages along the south and north edges. The full layouts are in `runs/prs_cluster-final.png` and `runs/prs_partition-final.png` (the partition's two context-window regions show as the two boxes on its west side), and the ECO's 57 cells in `runs/prs_partition-state_limit.png`.
 
-**Status: release 1.0 stays at commit `faaec7a`, release run make-signoff-3. Release 1.1 (ECO 1, the programmable state limit) is built by commit `80a4d36` in run make-signoff-4, again by commit `d1e3bc3` in run make-signoff-5 on a new machine with version 1.6d of the sign-off command, and by commit `90578c3` in run make-signoff-6 with the view corners check, and is signed off at the partition, but not at the top, so it is not marked as released.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off (`runs/make-signoff-4.rst`, `runs/make-signoff-5.rst` and `runs/make-signoff-6.rst`, which gave the same layout files and figures): the partition gives SIGNOFF PASS, also with `--release`, and every project check passes on the ECO layouts. The top passes every check but one and gives SIGNOFF OPEN: the sign-off's frozen check stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF, netlist and SPEF byte for byte as released; version 1.6d stops the same way, and can't read the release database as a start in its place. That item stands in `signoff/pending` as a fault of the tool, and `make eco-top-unchanged` holds the three files to the release ones in its place. `make signoff RELEASE=1.0` signs off release 1.0's own layouts as make-signoff-3 did.
+**Status: release 1.1 (ECO 1, the programmable state limit) is released at commit `adc063b`, release run make-signoff-7: `prs_partition-state_limit` and `prs_cluster-state_limit` each give SIGNOFF PASS with 30 checks, and `signoff run --release` passes on both. Release 1.0 stays at commit `faaec7a`, release run make-signoff-3.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off, and every project check passes on the ECO layouts (`runs/make-signoff-7.rst`). ECO 1 leaves the top's layout as released, so the top's ECO configuration freezes nothing: `make eco-top-unchanged`, a step of `make signoff`, holds the top's DEF, netlist and SPEF to the release files byte for byte and fails the run if they differ, and a copy with one cell moved one site fails it. Runs make-signoff-4 to make-signoff-6 built the same layout files and figures, with the top OPEN on a frozen table that its configuration then held and that the sign-off refuses to judge on a layout equal to its start. `make signoff RELEASE=1.0` signs off release 1.0's own layouts; it last ran as make-signoff-8 (commit `adc063b`: 22 of 22 steps, SIGNOFF PASS at both levels with make-signoff-3's figures, `runs/make-signoff-8.rst`).
 
 ## Targets and results
 
-Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-4 (commit `80a4d36`; the DRC seeds on the build of commit `f2b6509`, whose layouts are the same files) and make-signoff-5 (commit `d1e3bc3`, the same layout files and figures; the release runs on its build), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
+Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-7 (commit `adc063b`, with the release runs and DRC seeds on its build), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
 
 | target | specification | release 1.0 | release 1.1 (ECO 1) | step |
 |---|---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | PASS, 30 checks; `--release` PASS (30 checks) | `signoff_partition`, release run |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | OPEN: 30 checks pass, frozen open (tool); `--release` FAIL on the frozen item alone, since the release bars take no pending row | `signoff_cluster`, release run |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | PASS, 30 checks (frozen not applicable); `--release` PASS (30 checks) | `signoff_cluster`, release run |
 | ECO cells added, removed, moved | goals: at most 70 added, 0 moved | - | 57 added, 6 removed, 0 moved, 0 resized | `signoff_partition` (frozen) |
 | ECO nets rerouted | goal: at most 250 | - | 209 | `signoff_partition` (frozen) |
-| frozen items of the ECO | pins, pin order, outline, clock tree (partition); netlist, placement, wires (top) | - | partition: all hold, new flops' clocks excepted; top: files equal to release (own check) | `signoff_partition`, `cluster_unchanged` |
+| frozen items of the ECO | pins, pin order, outline, clock tree (partition); the top's layout as released | - | partition: all hold, new flops' clocks excepted; top: DEF, netlist and SPEF equal to the release files (own check; its configuration freezes nothing) | `signoff_partition`, `cluster_unchanged` |
 | setup at SS, partition | 0 ps or more | +1.9 ps | +2.9 ps | `signoff_partition` |
 | hold at FF, partition | 0 ps or more | +9.7 ps | +9.7 ps | `signoff_partition` |
 | setup at SS, top (partitions by their views) | 0 ps or more | +9.2 ps | +9.2 ps | `signoff_cluster` |
 | hold at FF, top | 0 ps or more | +6.7 ps | +6.7 ps | `signoff_cluster` |
 | slew | 0.32 ns | met at every pin of both levels | met at every pin of both levels | `signoff_partition`, `signoff_cluster` |
-| timing views by corner | each corner's own delays, written one corner a session | partition 1,932 arcs, top 6,276; fast over slow 0.49 to 0.59 (make-signoff-5's build) | the same figures on the ECO's views (make-signoff-6) | `partition_view_corners`, `cluster_view_corners` |
+| timing views by corner | each corner's own delays, written one corner a session | partition 1,932 arcs, top 6,276; fast over slow 0.49 to 0.59 (make-signoff-5's build) | the same figures on the ECO's views | `partition_view_corners`, `cluster_view_corners` |
 | flat timing, both levels | met at SS and FF in both modes | met | met in both modes at SS and FF | `flat_timing` |
 | core clock skew, flat | 100 ps | 64.7 ps at SS, 57.2 ps at FF | 64.7 ps at SS, 57.2 ps at FF | `flat_skew` |
 | top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -4.4 ps at SS, -2.5 ps at FF | -4.5 ps at SS, -2.5 ps at FF | `flat_skew` |
@@ -48,11 +48,10 @@ Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's
 
 ## What is closed and what is open
 
-Closed: the specification, plan and review table; the RTL at full size; the reference model, the bench and the project's own tests; coverage and mutants; both levels from RTL to GDS with hand-off views, signed off in release 1.0; ECO 1 specified, reviewed (DR-34 to DR-45 in `doc/design_review.rst`), made as a scripted stage on the routed partition and signed off at the partition, with every project check passing on the ECO layouts; the floorplan check of the context-window regions (DR-32).
+Closed: the specification, plan and review table; the RTL at full size; the reference model, the bench and the project's own tests; coverage and mutants; both levels from RTL to GDS with hand-off views, signed off in release 1.0; ECO 1 specified, reviewed (DR-34 to DR-45 in `doc/design_review.rst`), made as a scripted stage on the routed partition and signed off at both levels as release 1.1, also with `--release`, with every project check passing on the ECO layouts; the floorplan check of the context-window regions (DR-32).
 
 Open:
 
-- the top's frozen check in the ECO's sign-off, a fault of the tool (see the status above), which keeps release 1.1 from SIGNOFF PASS at the top;
 - the top's global route ends three tracks over, which the detailed route closes with no marker (DR-2);
 - the worst hot-spot bin lies about 5% under its limit (DR-27);
 - mutant survivors that no bench run can reach, each listed with its answer below.
@@ -92,6 +91,6 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 ## Tests and builds
 
-CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `90578c3` it gave 28 passed, 0 failed in 16 minutes on 4 threads, beside make-signoff-6.
+CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `3ed7ede` with an empty HOME it gave 28 passed, 0 failed in 18 minutes on 4 threads, after make-signoff-7 and make-signoff-8.
 
 `make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, BIST on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps, the virus workload, and the check that each level's fast, typical and slow views hold their own corner's delays, with its bad case. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
