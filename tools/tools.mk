@@ -4,6 +4,10 @@
 SYNTH_VT ?= RVT LVT
 SYNTH_THREADS = 4
 SYNTH = gatesyn tools/synth.tcl $(LEVEL) build/$(LEVEL)/synth '$(SYNTH_VT)' $(SYNTH_THREADS)
+# A flow variant synthesizes the sources in SOURCE_DIR (release 1.2: release 1.1's patched
+# copy) into its own build, with the release's settings.
+VARIANT_SYNTH = cd $(SOURCE_DIR) && gatesyn $(CURDIR)/tools/synth.tcl $(LEVEL) $(CURDIR)/$(BUILD_DIR)/synth \
+	'$(SYNTH_VT)' $(SYNTH_THREADS)
 
 # PLACE AND ROUTE
 PNR = laypnr -exit -no_splash
