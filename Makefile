@@ -2,22 +2,45 @@ include tools/tools.mk
 
 LEVEL ?= prs_partition
 THREADS ?= 8
-BUILD_DIR = build/$(LEVEL)
 STAGE = scripts/stage.sh
 
-export LEVEL THREADS SYNTH PNR
+# FLOW VARIANT
+# Release 1.2's layouts (VARIANT=power) have stage scripts and settings of their own in
+# flow/power and a build of their own in build/power, and are synthesized from release 1.1's
+# sources, the patched copy in SOURCE_DIR. Without a variant, the targets build release 1.0's
+# layouts as they always have.
+VARIANT ?=
+ifeq ($(VARIANT),)
+BUILD_DIR = build/$(LEVEL)
+PARTITION_BUILD = build/prs_partition
+TOP_BUILD = build/prs_cluster
+else
+BUILD_DIR = build/$(VARIANT)/$(LEVEL)
+PARTITION_BUILD = build/$(VARIANT)/prs_partition
+TOP_BUILD = build/$(VARIANT)/prs_cluster
+SOURCE_DIR = build/eco/state_limit/src
+SYNTH = $(VARIANT_SYNTH)
+export SOURCE_DIR PARTITION_LEF PARTITION_LIB PARTITION_LIB_FF PARTITION_GDS
+PARTITION_LEF = $(PARTITION_BUILD)/abstract/prs_partition.lef
+PARTITION_LIB = $(PARTITION_BUILD)/abstract/prs_partition_ss.lib
+PARTITION_LIB_FF = $(PARTITION_BUILD)/abstract/prs_partition_ff.lib
+PARTITION_GDS = $(PARTITION_BUILD)/6_final.gds
+endif
+
+export LEVEL THREADS SYNTH PNR VARIANT
 
 # The top's layout reads the partition's abstract, so its stages rerun when
 # that changes.
 ifeq ($(LEVEL),prs_cluster)
-STAGE_INPUTS = $(wildcard build/prs_partition/abstract/*)
+STAGE_INPUTS = $(wildcard $(PARTITION_BUILD)/abstract/*)
 endif
 
 .PHONY: synth floorplan pdn place cts route finish views gds picture readme-picture handoff \
 	equiv equiv-place check-floorplan check-targets scan-shift early ci signoff clean
 
 # SYNTHESIS
-synth:
+# A variant's sources are release 1.1's patched copy, made once where it is missing.
+synth: $(if $(VARIANT),$(SOURCE_DIR)/rtl/prs_pkg.sv)
 	$(STAGE) $(LEVEL) synth
 	@cat $(BUILD_DIR)/synth/summary.txt
 
@@ -58,7 +81,7 @@ VIEWS_OUT ?= $(BUILD_DIR)
 VIEWS_DIR = $(VIEWS_OUT)/abstract
 PARASITICS_DIR = $(VIEWS_OUT)/views
 GDS_FILE = $(VIEWS_OUT)/6_final.gds
-PARTITION_OUT ?= build/prs_partition
+PARTITION_OUT ?= $(PARTITION_BUILD)
 KLAYOUT = klayout -zz
 ifeq ($(LEVEL),prs_cluster)
 GDS_SCRIPT = flow/prs_cluster/merge_gds.py
@@ -66,7 +89,7 @@ GDS_ARGS = -rd partition_lef=$(PARTITION_OUT)/abstract/prs_partition.lef \
 	-rd partition_gds=$(PARTITION_OUT)/6_final.gds
 VIEWS_ENV = PARTITION_LEF=$(PARTITION_OUT)/abstract/prs_partition.lef
 PICTURE_SCRIPT = flow/prs_cluster/picture.tcl
-PICTURE_ENV = PARTITION_LEF=build/prs_partition/abstract/prs_partition.lef
+PICTURE_ENV = PARTITION_LEF=$(PARTITION_BUILD)/abstract/prs_partition.lef
 else
 GDS_SCRIPT = scripts/merge_gds.py
 PICTURE_SCRIPT = scripts/picture.tcl
@@ -85,7 +108,7 @@ gds: finish
 	$(KLAYOUT) -r $(GDS_SCRIPT) -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$(GDS_FILE) $(GDS_ARGS)
 
 picture: finish
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def IMAGE=runs/$(LEVEL)-final.png WIDTH=1000 $(PICTURE_ENV) \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def IMAGE=runs/$(LEVEL)$(if $(VARIANT),-$(VARIANT))-final.png WIDTH=1000 $(PICTURE_ENV) \
 	  openroad -exit -no_splash $(PICTURE_SCRIPT)
 
 # The README's picture of the routed top: placement coloured by unit, no wires or grid
@@ -136,7 +159,7 @@ check-floorplan: $(CHECK_TARGET)
 
 SCAN_ARGS = --level $(LEVEL) --netlist $(BUILD_DIR)/$(CHECK_STAGE).v
 ifeq ($(LEVEL),prs_cluster)
-SCAN_ARGS += --extra $(firstword $(wildcard build/prs_partition/6_final.v) build/prs_partition/3_place.v)
+SCAN_ARGS += --extra $(firstword $(wildcard $(PARTITION_BUILD)/6_final.v) $(PARTITION_BUILD)/3_place.v)
 endif
 
 check-targets: $(CHECK_TARGET)
@@ -153,8 +176,8 @@ scan-shift: $(CHECK_TARGET)
 # the partition's timing views, for the report to set beside the flat figures.
 FLAT_DIR = build/flat
 FLAT_THREADS = 4
-FLAT_TOP ?= build/prs_cluster
-FLAT_PARTITION ?= build/prs_partition
+FLAT_TOP ?= $(TOP_BUILD)
+FLAT_PARTITION ?= $(PARTITION_BUILD)
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_RUN = $(PNR) -threads $(FLAT_THREADS)
@@ -252,7 +275,7 @@ IR_PARTITION_RUN ?= build/so_partition_full
 IR_TOP_RUN ?= build/so_cluster_full
 TOP_POWER ?= $(IR_TOP_RUN)/power/instances.tsv
 ifeq ($(TOP_POWER),stand-in)
-IR_TOP_DEF ?= $(firstword $(wildcard $(addprefix build/prs_cluster/,6_final.def 5_route.def 4_cts.def 3_place.def)) build/prs_cluster/3_place.def)
+IR_TOP_DEF ?= $(firstword $(wildcard $(addprefix $(TOP_BUILD)/,6_final.def 5_route.def 4_cts.def 3_place.def)) $(TOP_BUILD)/3_place.def)
 IR_TOP_POWER = --top-stand-in
 else
 IR_TOP_DEF ?= $(IR_TOP_RUN)/layout/final.def
@@ -291,7 +314,7 @@ hot-spots-cases:
 # The top alone, loaded as its sign-off run loads it (each partition one instance drawing its
 # own run's power, the bumps of the run's die), must read that run's drop within 10%. ngspice
 # then solves the same network again for the drop of every node by layer.
-IR_PARTITION_LEF ?= build/prs_partition/abstract/prs_partition.lef
+IR_PARTITION_LEF ?= $(PARTITION_BUILD)/abstract/prs_partition.lef
 
 .PHONY: flat-ir-reconcile ir-maps
 
@@ -380,6 +403,9 @@ ECO_ENV = LEVEL=prs_partition BUILD_DIR=build/prs_partition THREADS=$(THREADS) E
 	ECO_NEW_FLOPS=$(ECO_PARTITION)/new_flops.txt ECO_TARGET=$(ECO_PARTITION)/target.v ECO_TOOLS=$(ECO_TOOLS)
 
 .PHONY: eco-sources eco-synth eco-partition eco-views eco-cluster eco-handoff
+
+$(ECO_SRC)/rtl/prs_pkg.sv:
+	$(MAKE) eco-sources
 
 eco-sources:
 	rm -rf $(ECO_SRC)
@@ -487,3 +513,29 @@ eco-handoff: eco-cluster
 eco-picture:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -r scripts/eco_picture.py -rd def_file=$(ECO_PARTITION)/6_final.def \
 	  -rd release_def=build/prs_partition/6_final.def -rd image=runs/prs_partition-state_limit.png -rd width=1000
+
+# RELEASE FILES
+# make signoff RELEASE=1.0 and RELEASE=1.1 rebuild their releases' layouts from the current
+# commit; the DEF, netlist and SPEF of both levels must equal the files on record in
+# releases/RELEASE.sha256. The case is the same files with the partition's first placed cell
+# moved one site, which must fail.
+RELEASE_CASE_DIR = build/cases/release_files
+
+.PHONY: release-files release-files-case
+
+release-files:
+	scripts/check_release_files.sh $(RELEASE)
+
+release-files-case:
+	rm -rf $(RELEASE_CASE_DIR)
+	@first=1; grep -v '^#' releases/$(RELEASE).sha256 | while read -r digest path; do \
+	  mkdir -p $(RELEASE_CASE_DIR)/$$(dirname $$path); \
+	  if [ $$first = 1 ]; then \
+	    tests/cases/def_moved_component.sh $$path $(RELEASE_CASE_DIR)/$$path || exit 2; first=0; \
+	  else \
+	    ln -s $(CURDIR)/$$path $(RELEASE_CASE_DIR)/$$path; \
+	  fi; \
+	done
+	@scripts/check_release_files.sh $(RELEASE) $(RELEASE_CASE_DIR); \
+	status=$$?; test $$status -eq 1 || { echo "release-files-case: a moved cell passed (exit $$status)"; exit 1; }; \
+	echo "release-files-case: the moved cell failed as it must"

@@ -13,7 +13,18 @@ shift 2
 extra_inputs=("$@")
 
 stages=(1_floorplan 2_pdn 3_place 4_cts 5_route 6_finish)
-build_dir=build/$level
+# A flow variant (release 1.2's is VARIANT=power) has its stage scripts and settings in
+# flow/VARIANT/LEVEL and its build in build/VARIANT/LEVEL. Its scripts may source the
+# release flow's, which therefore count as its inputs too. SOURCE_DIR names the folder whose
+# rtl/ a variant synthesizes.
+variant=${VARIANT:-}
+if [[ -n $variant ]]; then
+  flow_dirs=(flow/"$level" flow/"$variant"/"$level")
+  build_dir=build/$variant/$level
+else
+  flow_dirs=(flow/"$level")
+  build_dir=build/$level
+fi
 
 # STAGE INPUTS AND COMMAND
 inputs=()
@@ -24,7 +35,7 @@ case $stage in
     command=$SYNTH
     while IFS= read -r file; do
       inputs+=("$file")
-    done < <(find rtl -type f | sort)
+    done < <(find "${SOURCE_DIR:-.}"/rtl -type f | sed 's|^\./||' | sort)
     ;;
   [1-6]_*)
     number=${stage%%_*}
@@ -32,7 +43,7 @@ case $stage in
       echo "stage.sh: unknown stage $stage" >&2
       exit 2
     fi
-    script=flow/$level/$stage.tcl
+    script=${flow_dirs[-1]}/$stage.tcl
     output=$build_dir/$stage.odb
     command="$PNR $script"
     if ((number == 1)); then
@@ -41,12 +52,16 @@ case $stage in
       inputs+=("$build_dir/${stages[number - 2]}.odb")
     fi
     # Settings and helpers of the level, but not the other stages' scripts.
-    for file in flow/"$level"/*; do
-      [[ $(basename "$file") =~ ^[0-9]_ ]] || inputs+=("$file")
+    for dir in "${flow_dirs[@]}"; do
+      for file in "$dir"/*; do
+        [[ $(basename "$file") =~ ^[0-9]_ ]] || inputs+=("$file")
+      done
     done
+    shared_dirs=(flow/common flow/scan)
+    [[ -n $variant ]] && shared_dirs+=(flow/"$variant"/common flow/"$variant"/scan)
     while IFS= read -r file; do
       inputs+=("$file")
-    done < <(find flow/common flow/scan -type f 2>/dev/null | sort)
+    done < <(find -L "${shared_dirs[@]}" -type f 2>/dev/null | sort)
     ;;
   *)
     echo "stage.sh: unknown stage $stage" >&2
