@@ -814,3 +814,75 @@ Verification of the ECO
 Every bench run of release 1.0 runs on the patched RTL against the patched model. The sign-off allows a bench twelve runs, so ``+test=bus_reset`` and the new ``+test=state_limit`` share one run (``+test=bus_reset,state_limit``), one after the other. The unknown-register probe of ``+test=errors`` moves from 0x04 to an address that stays unused. A new run, ``+test=state_limit``, drives the cluster through configuration packets: every limit from 0 to 15 on a looping table and on stacks, the limit lowered below the index that looping packets in both contexts have reached at every cycle offset, two and three writes meeting packets that wait in the queue, a write during a BIST, a core reset in mid-traffic with the limit lowered followed by the first-cycle checks of the reset values, and read-back of the register. The sign-off's mutant check draws again from the patched RTL.
 
 The project's checks run on the ECO layouts as on the release ones: the scan shift through every chain, BIST on the ECO netlists, the four-state run, flat timing and skew, flat drop and hot spots. ``make signoff`` rebuilds release 1.0's layouts, makes the ECO and signs it off at both levels. Release 1.0's own sign-off stays runnable.
+
+Release 1.2: partition power recovery with spare cells
+------------------------------------------------------
+
+Releases 1.0 and 1.1 stay frozen: ``make signoff RELEASE=1.0`` and ``RELEASE=1.1`` rebuild their layouts from the current commit and hold their DEF, netlist and SPEF of both levels to the sha256 on record in ``releases/`` (``make release-files``, whose case with one cell moved must fail). Release 1.2 lays both levels out again from release 1.1's function, to cut the partition's standard-cell power, and puts in the first spare cells, so that the next functional change can be a metal-only ECO.
+
+The flow variant
+~~~~~~~~~~~~~~~~
+
+Release 1.2's stages and settings are a variant of their own in ``flow/power``, built into ``build/power`` (``make ... VARIANT=power``). It synthesizes the patched sources that ``make eco-sources`` writes, with release 1.1's synthesis script and settings. A stage that release 1.2 does not change is a link to the release flow's script, which then reads the variant's settings, and those source the release settings and change only what this section gives. Outline, pins, pin order, grid, constraints, uncertainty and derates are release 1.1's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off adds the stated 5 and 3 mW to each SRAM's own view power, so of release 1.1's 37.145 mW per partition 27.386 mW is the SRAMs' and 9.759 mW the standard cells'. The SRAMs' clocks and enables are the locked RTL's, so the work is on the cells. The target is ``power_mw - macro_power_mw`` at the virus workload at most 8.783 mW, 10% under release 1.1, with every limit and margin of release 1.1 kept. The breakdown by class (Power breakdown 1, ``runs/power-breakdown-1.rst``) and what we expect from each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (mW)
+     - expected saving (mW)
+     - how
+   * - logic
+     - 3.675
+     - 0.25 to 0.45
+     - power recovery after the tree: cells off the critical paths go down in size, which cuts their internal power and the input pins their drivers charge
+   * - repair buffers
+     - 2.079
+     - 0.15 to 0.30
+     - the same recovery on buffers, and smaller byte multiplexers under the select nets. Two thirds of their switching drives 28 to 37 multiplexer inputs a net, a load that stays however it is buffered
+   * - leakage (all classes)
+     - 0.353
+     - 0.10 to 0.18
+     - SLVT cells (0.233 mW) off the critical paths go to LVT or RVT, which leak 12 and 2 nW against 81
+   * - clock tree
+     - 1.162
+     - 0.05 to 0.15
+     - fewer, larger leaf clusters within the clock slew limit, and smaller buffers where the tree has room. Flops draw more at their clock pins with slower edges, so the leaf slew stays near release 1.1's
+   * - hold buffers
+     - 0.148
+     - 0.03 to 0.07
+     - the kit's delay cell for hold in place of BUFx2, fewer cells for the same delay. Scan links carry 4 uW of it, so the chains are not stitched again
+   * - flops
+     - 2.484
+     - 0.02 to 0.05
+     - flops of drive 2 to 4 off the critical paths go to drive 1. The clock pins' power is set by the RTL's clock gates
+   * - port buffers, clock gates, test trees
+     - 0.210
+     - none
+     - every port keeps its own buffer
+   * - spare cells
+     - none
+     - about 0.02 more
+     - about 1% of the cells, idle but for their leakage and the spare flops' clock pins
+
+That is 0.6 to 1.2 mW against the 0.976 mW needed, so the recovery has to reach most of the logic and repair buffers, not the leakage alone.
+
+Hot spots
+~~~~~~~~~
+
+The hot-spot check divides each 20 x 20 um bin by the cluster's mean standard-cell power density. A cut of 1 mW a partition lowers that mean by about 7%, so a bin that keeps its own power rises by as much: the worst bin, 1.90 in a context-window region, would read about 2.04. The window regions and the extractor lanes hold the byte multiplexers and their selects, where recovery by cell size reaches, so every change is judged by the ratio against the new mean beside the power, on the partition with release 1.1's top and then flat on the final layouts. Where the ratio still rises past 2, the regions and padding are sized again from the new mean.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level gets groups of spare cells on a 30 um grid over its logic, clear of the SRAMs, the partitions and the context regions, so that any logic cell has a group within 25 um, and one more group beside any cell still farther than 19 um when they are placed. A group holds two each of INVx1, BUFx2, NAND2x1, NOR2x1 and AO22x1 (the kit has no MUX2, and AO22 serves as one with an inverter), one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XOR2x1, all RVT, and two SDFHx1 scan flops, about 1% of the cells in all. The combinational inputs hang on the group's own TIELOx1 and the outputs stay open, and these cells are held through repair. A spare flop has D on the tie and its clock on the free root net when it is placed, so the tree serves it from a nearby ungated leaf, and its scan enable on the enable port, so the stitcher takes it into a chain and the enable tree reaches it. ``make check-spares`` holds a layout's groups to this, and its case with a group taken out must fail. The spares count in the power.
+
+The top
+~~~~~~~
+
+The partition's tree changes its mean latency, and the top's mean clock arrival was already 4.5 ps from the flat mean against the 5 ps allowed, so the top is laid out again from placement with its own spare groups and a tree aimed at the new partition's latency report. Its own cells draw no more than release 1.1's 29.388 mW, within 2%. No cluster total is set.
