@@ -342,7 +342,8 @@ ci:
 
 # Both levels of release 1.0 to GDS with their hand-off views, then the ECO of release 1.1, the
 # sign-off command at each level of the release, and the project's own checks on its layouts.
-# RELEASE=1.0 signs off release 1.0's own layouts instead.
+# RELEASE=1.0 signs off release 1.0's own layouts instead, and RELEASE=1.2 the power variant's
+# layouts of both levels. Releases 1.0 and 1.1 also hold their layout files to the record.
 RELEASE ?= 1.1
 
 signoff:
@@ -350,6 +351,23 @@ signoff:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# SPARE CELLS
+# Every logic cell lies within 25 um of a spare group, and each group is tied off, its flops
+# clocked from an ungated leaf and stitched into a chain. SPARES_DEF names another layout.
+# The case is the layout with a group removed, a spare input off its tie and a spare flop's
+# clock off its leaf, each of which must fail.
+# SPARES_ARGS=--before-tree reads a placed layout, whose spare flops are still on the free clock.
+SPARES_DEF ?= $(BUILD_DIR)/6_final.def
+SPARES_ARGS ?=
+
+.PHONY: check-spares check-spares-case
+
+check-spares:
+	scripts/check_spares.py --def $(SPARES_DEF) $(SPARES_ARGS)
+
+check-spares-case:
+	tests/cases/spares_bad.sh $(SPARES_DEF) $(BUILD_DIR)/cases/spares $(SPARES_ARGS)
 
 # VIEW CORNERS
 # Each level's slow, typical and fast views, written one corner a session, must hold the same

@@ -111,6 +111,14 @@ step partition_scan_shift make scan-shift LEVEL=prs_partition
 step partition_targets make check-targets LEVEL=prs_partition
 step partition_early signoff_early signoff/prs_partition.toml build/prs_partition/3_place.def "$logs/early_partition"
 
+# RELEASE 1.2 PARTITION THROUGH PLACEMENT
+# The power variant of the flow on release 1.1's sources, with its spare groups checked on the
+# placed layout and the check's bad copies.
+step power_place make place LEVEL=prs_partition VARIANT=power THREADS="${THREADS:-8}"
+power_spares=(LEVEL=prs_partition VARIANT=power SPARES_DEF=build/power/prs_partition/3_place.def SPARES_ARGS=--before-tree)
+step power_spares make check-spares "${power_spares[@]}"
+step power_spares_case make check-spares-case "${power_spares[@]}"
+
 # TOP CONSTRAINTS
 step cluster_synth make synth LEVEL=prs_cluster
 step cluster_early signoff_early signoff/prs_cluster.toml build/prs_cluster/synth/netlist.v "$logs/early_cluster"

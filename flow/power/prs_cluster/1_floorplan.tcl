@@ -1,0 +1,1 @@
+../../prs_cluster/1_floorplan.tcl

@@ -1,0 +1,1 @@
+../../prs_cluster/4_cts.tcl

@@ -1,0 +1,1 @@
+../../prs_cluster/5_route.tcl

@@ -1,0 +1,1 @@
+../../prs_cluster/6_finish.tcl

@@ -1,0 +1,1 @@
+../../prs_partition/1_floorplan.tcl

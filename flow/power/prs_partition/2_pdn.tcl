@@ -1,0 +1,1 @@
+../../prs_partition/2_pdn.tcl

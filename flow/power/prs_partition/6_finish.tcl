@@ -1,0 +1,321 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+define_corners $setup_corner $hold_corner
+foreach corner [list $setup_corner $hold_corner] {
+  foreach lib [dict get $liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [file join $build_dir 5_route.odb]
+set ::clock_tree_built 1
+apply_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner [file join $build_dir 5_route.spef]
+}
+
+# TIMING ECO
+# Repair runs on the extracted route, for the long nets whose detours the global routes did
+# not show. The wires of every net whose pins were moved, resized or split are removed and
+# routed again.
+puts [format "ECO: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
+
+# Nets that the router leaves with a marker are routed again from scratch.
+proc marker_nets {drc_file} {
+  set nets {}
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+    }
+    close $report
+  }
+  lsort -unique $nets
+}
+
+
+set block [ord::get_db_block]
+set eco_drc_file [report_file 6_finish_eco_drc.rpt]
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+if {[llength [info commands routed_repair]]} {
+  # The router's own repair extracts, repairs, routes and extracts again, round by round,
+  # and takes back a round that made timing worse. The OpenROAD round below lost 56 ps on
+  # one run and 67 on another, on nets rerouted round their new buffers.
+  set instances_before [llength [$block getInsts]]
+  set_cut_resistances
+  routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin
+  drt::check_drc -output_file $eco_drc_file
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added by repair on extracted wires"
+} else {
+  set block [ord::get_db_block]
+  set before [layout_state]
+  set instances_before [llength [$block getInsts]]
+  global_route -start_incremental
+
+  # Repair runs only where the extracted wires show a miss. On a clean route it still buffered
+  # nets that the global routes showed slow, with weak buffers on long wires, and lost 56 ps.
+  # Inverters and buffers whose loads see a slew within the margin of the limit are sized up,
+  # which adds no net, and other drivers are left to the repair.
+  proc stronger_cell {master} {
+    if {![regexp {^(INV|BUF)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+      return ""
+    }
+    set best ""
+    set best_size 0
+    foreach candidate [get_lib_cells */${kind}x*_$suffix] {
+      set name [get_name $candidate]
+      if {[regexp "^${kind}x(\[0-9\]+)_$suffix\$" $name -> candidate_size] && $candidate_size >= 2 * $size &&
+          ($best eq "" || $candidate_size < $best_size)} {
+        set best $name
+        set best_size $candidate_size
+      }
+    }
+    return $best
+  }
+
+  set_max_transition [expr {$slew_limit * (100 - $route_slew_margin) / 100.0}] [current_design]
+  with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition $slew_limit [current_design]
+  set resized 0
+  set other_drivers 0
+  foreach line [split $slews \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      incr resized
+    } else {
+      incr other_drivers
+    }
+  }
+  puts "ECO: $resized drivers sized up for slew, $other_drivers others left to repair"
+  with_output_to_variable electrical {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  if {[string trim $electrical] ne ""} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  # Ends that the repair left under the hold margin get one buffer ahead of their pin. A full
+  # hold repair here also pads hundreds of ends that meet the margin, and the rerouting of
+  # their nets cost up to 70 ps of setup on the reset paths.
+  with_output_to_variable hold_ends {
+    report_checks -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 -format end
+  }
+  set hold_pins {}
+  foreach line [split $hold_ends \n] {
+    if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+      lappend hold_pins $pin
+    }
+  }
+  foreach pin [lsort -unique $hold_pins] {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name hold_eco
+  }
+  puts "ECO: [llength [lsort -unique $hold_pins]] ends under the hold margin buffered"
+  detailed_placement
+
+  set touched {}
+  dict for {key value} [layout_state] {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match pin:* $key]} {
+      lappend touched $value
+      if {[dict exists $before $key]} {
+        lappend touched [dict get $before $key]
+      }
+    } else {
+      foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+
+  # Nets that the router left with a marker are routed again from scratch too.
+  set touched [concat $touched [marker_nets [report_file 5_route_drc.rpt]]]
+  set rerouted [unroute [lsort -unique $touched]]
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc_file -verbose 1
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets routed again"
+}
+
+# POWER RECOVERY ON THE ROUTED LAYOUT
+# Repair on global routes and on extracted wires takes back much of what recovery after the
+# tree gave, so slack beyond the margin goes to power once more here, on extracted wires.
+# Cells that change size move their pins, and those nets are routed again. A repair round then
+# mends the ends that the new wires left short: on one layout recovery gave 3,064 cells
+# another size or threshold, the new wires left setup at -82 ps, and the round closed it.
+source [file join [file dirname [info script]] .. common recovery.tcl]
+proc read_extraction {name} {
+  extract_routed $::rc_rules
+  set file [file join $::build_dir $name.spef]
+  write_spef $file
+  foreach corner [list $::setup_corner $::hold_corner] {
+    read_spef -corner $corner $file
+  }
+}
+if {$final_recover_margin ne ""} {
+  read_extraction 6_recover
+  puts [format "Recovery: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
+  set before [layout_state]
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin $final_recover_margin
+  detailed_placement
+  set touched {}
+  dict for {key value} [layout_state] {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match pin:* $key]} {
+      lappend touched $value
+      if {[dict exists $before $key]} {
+        lappend touched [dict get $before $key]
+      }
+    } elseif {[set inst [$block findInst [string range $key 5 end]]] ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set rerouted [unroute [lsort -unique $touched]]
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc_file -verbose 1
+  read_extraction 6_recover
+  puts [format "Recovery: %d nets routed again, setup slack %.1f, hold slack %.1f after" $rerouted \
+    [worst_slack -max] [worst_slack -min]]
+  if {[llength [info commands routed_repair]] && ([worst_slack -max] < 0 || [worst_slack -min] < $hold_margin)} {
+    set_cut_resistances
+    routed_repair $rc_rules $eco_setup_margin $hold_margin $route_slew_margin $route_cap_margin
+    drt::check_drc -output_file $eco_drc_file
+  }
+}
+
+# THRESHOLD RECOVERY
+# Cells off the critical paths then go from LVT and SLVT to RVT, which leak 5 and 30 times
+# less at SS. Only masters of the same footprint change, so no wire moves.
+if {$threshold_margin ne ""} {
+  read_extraction 6_thresholds
+  lassign [raise_thresholds $threshold_margin] raised kept
+  puts [format "Thresholds: %d cells raised to RVT, %d kept for setup; setup slack %.1f, hold slack %.1f" \
+    $raised $kept [worst_slack -max] [worst_slack -min]]
+}
+
+# Markers left after the ECO get two more rounds on their own nets.
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marker_nets $eco_drc_file]
+  if {![llength $names]} break
+  puts "ECO: round $round, [unroute $names] nets with markers routed again"
+  detailed_route -output_drc $eco_drc_file -verbose 1
+}
+puts "ECO: [llength [marker_nets $eco_drc_file]] nets with markers left"
+
+# PORT BUFFERS
+set unbuffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$term getName]
+  }
+}
+puts "ECO: [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+
+# FILL
+# Decaps take the wider gaps and fillers the rest, so every row is filled.
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+
+# Decaps that break a rule against the routed wires give way to plain fillers.
+set drc_file [report_file 6_finish_drc.rpt]
+drt::check_drc -output_file $drc_file
+set block [ord::get_db_block]
+set offending {}
+set report [open $drc_file]
+foreach line [split [read $report] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    foreach inst [$block getInsts] {
+      if {![string match DECAP* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[ord::dbu_to_microns [$box xMin]] <= $x1 && [ord::dbu_to_microns [$box xMax]] >= $x0 &&
+          [ord::dbu_to_microns [$box yMin]] <= $y1 && [ord::dbu_to_microns [$box yMax]] >= $y0} {
+        lappend offending $inst
+      }
+    }
+  }
+}
+close $report
+set offending [lsort -unique $offending]
+foreach inst $offending {
+  odb::dbInst_destroy $inst
+}
+if {[llength $offending]} {
+  filler_placement $filler_cells
+}
+puts "Fill: [llength $offending] decaps replaced by fillers"
+
+# SUPPLIES
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# FINAL LAYOUT
+# The stage runner looks for the stage's own database, and the hand-off reads 6_final.
+save_stage 6_final
+write_db [file join $build_dir 6_finish.odb]
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals [lsearch -all -inline -not -regexp \
+      [lmap term [$master getMTerms] { $term getSigType }] {POWER|GROUND}]
+    if {![llength $signals]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+
+# ABSTRACT
+set abstract_dir [file join $build_dir abstract]
+file mkdir $abstract_dir
+write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
+
+# EXTRACTED TIMING
+set spef_file [file join $build_dir 6_final.spef]
+extract_routed $rc_rules
+write_spef $spef_file
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $spef_file
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_latency -corner $setup_corner -digits 1
+report_clock_latency -corner $hold_corner -digits 1
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_hold.rpt]

@@ -1,0 +1,1 @@
+../../prs_partition/regions.tcl
