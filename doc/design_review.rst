@@ -1,7 +1,7 @@
 Design review of the parser cluster
 ===================================
 
-Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan. DR-27 to DR-33 come from a review of the hot-spot placement as adopted in Hot spots 4 (the regions of 1,260 um2, the test control trees and the top's spread repeaters), by a reviewer who had no part in it and read only the requirements and the plan. DR-34 to DR-37 come from a review of ECO 1, the programmable state limit, made before the change was planned. DR-38 to DR-45 come from a review of the plan's section on ECO 1 and the changed interface specification, by a reviewer who had no part in the change and read only the requirements, the plan and the specification. That review also worked through cases that hold, listed after the table.
+Each row is a fault of the plan that a review showed with a concrete case, and the fix that the plan and the interface specification now carry. DR-1 to DR-10 come from the first review of the plan, before any design work. DR-11 to DR-15 come from a second review of the plan, and their fixes are in "Interface of the parser cluster". DR-16 to DR-20 come from a review of the changes made after the first full pass (the outlines, the vector port, the drop split, the clock latency of the partitions, the flat drop model and the hot-spot regions) by a reviewer who had no part in them and worked from the requirements and the plan. Their fixes are in the plan. DR-21 to DR-26 come from a review of the changed plan itself, by reviewers who had no part in the changes and read only the requirements and the plan. DR-27 to DR-33 come from a review of the hot-spot placement as adopted in Hot spots 4 (the regions of 1,260 um2, the test control trees and the top's spread repeaters), by a reviewer who had no part in it and read only the requirements and the plan. DR-34 to DR-37 come from a review of ECO 1, the programmable state limit, made before the change was planned. DR-38 to DR-45 come from a review of the plan's section on ECO 1 and the changed interface specification, by a reviewer who had no part in the change and read only the requirements, the plan and the specification. That review also worked through cases that hold, listed after the table. P-1 to P-5 come from a review of the plan's section on release 1.2, partition power recovery with spare cells, by a reviewer who had no part in it and read the requirements, that section and the released run records, flow settings and scripts.
 
 A finding is closed when the test or run named for it exists and passes. Bench runs are named by their plusargs (``test=order`` is the run with ``+test=order``), and every one of them runs at both levels in the sign-off's bench check. The project's own tests are named by their scripts, and CI runs each of them. Where no test or run exists yet, the row says so.
 
@@ -285,6 +285,37 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - The plan says both.
      - The lock check of the ``prs_partition-state_limit`` and ``prs_cluster-state_limit`` sign-offs, which requires the locked limits.
      - closed
+
+   * - P-1
+     - The first draft of release 1.2 aimed at 5% of the partition's power, taking 16 mW as the SRAMs' and 21.2 mW as the cells'. The sign-off adds the stated power to each SRAM's own view power (about 2.8 mW each), so the cells draw about 9.8 mW, and 1.85 mW would have been 19% of them, most of it in classes the work can't touch.
+     - critical
+     - The target is on standard-cell power (``power_mw - macro_power_mw``), at least 10% under release 1.1's 9.759 mW. The breakdown by group and class came first (Power breakdown 1), and the plan gives the expected saving by class.
+     - Power breakdown 1; the same breakdown of each release 1.2 layout (Power 1); the goal ``cell_power_mw`` in ``prs_partition-power``.
+     - open: the best layout so far draws 9.291 mW (Power 1, layout D)
+   * - P-2
+     - The hot-spot check divides by the cluster's mean, so a cut of 1 mW a partition that misses the hottest bins raises their ratio: the worst bin, 1.90, would read about 2.04.
+     - critical
+     - Every layout is judged by the hot-spot ratio against the new mean beside its power.
+     - The hot-spot check on each candidate partition with release 1.1's top (Power 1); ``hot_spots`` in the release run.
+     - open: every fresh layout so far reads 2.13 to 2.18, in a bin of the extractor's lanes and the select buffers ahead of them
+   * - P-3
+     - Spare flops outside the chains with their clock pins tied leave unclocked register pins, which the timing check, the flat loader, the floorplan check and full scan all refuse.
+     - major
+     - A spare flop hangs on the free clock net when it is placed, so the tree serves it from an ungated leaf, with D tied and its scan enable on the enable port, and the stitcher takes it into a chain. ``make check-spares`` holds this.
+     - ``check-spares`` and its three bad copies on each layout; the trial sign-off of a layout with spares (constrained, equiv, structure, gatesim) and the scan shift through every chain.
+     - open: on the trial layout (Power 1, layout D) ``check-spares`` and its bad copies, the scan shift through all 24 chains with the 37 spare flops, and the sign-off's logic, timing and gatesim checks (equiv, structure and constrained among them) pass; the top's groups are not yet laid out in a layout that meets timing
+   * - P-4
+     - The settings that a power layout changes are shared with the flows that rebuild releases 1.0 and 1.1, and nothing compared their rebuilt files with those released.
+     - major
+     - Release 1.2 has its own flow variant and build (``flow/power``, ``build/power``). ``make signoff RELEASE=1.0`` and ``RELEASE=1.1`` hold DEF, netlist and SPEF of both levels to the sha256 of make-signoff-8 and make-signoff-7 (``make release-files``), and a copy with one cell moved must fail.
+     - ``release_files`` and ``release_files_case`` steps of ``make signoff RELEASE=1.1`` on the final commit.
+     - open: both steps pass on make-signoff-7's and make-signoff-8's builds; the run on the final commit is still to come
+   * - P-5
+     - The top's mean clock arrival was 4.5 ps from the flat mean against 5 ps, so a later partition tree breaks it, and laying the top out again from the tree stage can't place spare groups.
+     - major
+     - The top is laid out again from placement with its spare groups and a tree aimed at the new partition's latency report. Its own cells draw no more than release 1.1's 29.388 mW, within 2% (goal ``top_cell_power_mw`` in ``prs_cluster-power``).
+     - Flat skew on the release 1.2 layouts; the top's own power in the release run.
+     - open: one trial top with spare groups was routed, with the flow's setup at -31.7 ps (Power 1)
 
 The review of ECO 1 also worked through cases that hold:
 
