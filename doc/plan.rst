@@ -880,7 +880,7 @@ The hot-spot check divides each 20 x 20 um bin by the cluster's mean standard-ce
 Spare cells
 ~~~~~~~~~~~
 
-Each level gets groups of spare cells on a 30 um grid over its logic, clear of the SRAMs, the partitions and the context regions, so that any logic cell has a group within 25 um, and one more group beside any cell still farther than 19 um when they are placed. A group holds two each of INVx1, BUFx2, NAND2x1, NOR2x1 and AO22x1 (the kit has no MUX2, and AO22 serves as one with an inverter), one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XOR2x1, all RVT, and two SDFHx1 scan flops, about 1% of the cells in all. The combinational inputs hang on the group's own TIELOx1 and the outputs stay open, and these cells are held through repair. A spare flop has D on the tie and its clock on the free root net when it is placed, so the tree serves it from a nearby ungated leaf, and its scan enable on the enable port, so the stitcher takes it into a chain and the enable tree reaches it. ``make check-spares`` holds a layout's groups to this, and its case with a group taken out must fail. The spares count in the power.
+Each level gets groups of spare cells on a 30 um grid over its logic, so that any logic cell has a group within 25 um, and one more group beside any cell still farther than 21 um when they are placed. A group keeps 5.5 um from the SRAMs' sides, where their pins are, and 3 um from the die edges. In the partition that gives 34 groups. A group holds two INVx1 and one each of BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1 (the kit has no MUX2, and AO22 serves as one with an inverter) and XOR2x1, all RVT, and one SDFHx1 scan flop, 11 cells and a tie, about 1% of the cells in all. The combinational inputs hang on the group's own TIELOx1 and the outputs stay open, and these cells are held through repair. A spare flop has D on the tie and its clock on the free root net when it is placed, so the tree serves it from a nearby ungated leaf, and its scan enable on the enable port, so the stitcher takes it into a chain and the enable tree reaches it. ``make check-spares`` holds a layout's groups to this (``SPARES_ARGS=--before-tree`` on a placed layout), and its case, with a group taken out, a spare input off its tie and a spare flop's clock off its leaf, must fail three times. The spares count in the power.
 
 The top
 ~~~~~~~

@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
-# Builds both levels of release 1.0, then the ECO of release 1.1, runs the sign-off command at
-# each level of the chosen release, then the project's own checks on its layouts.
+# Release 1.1 (the default): release 1.0's layouts, then ECO 1. Release 1.0: both levels of
+# release 1.0. Release 1.2: both levels laid out again by the power variant of the flow, from
+# release 1.1's sources. Each runs the sign-off command at both levels of its release, then the
+# project's own checks on its layouts; releases 1.0 and 1.1 also hold their layout files to
+# the checksums on record.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 release=${1:-1.1}
 case $release in
-  1.0 | 1.1) ;;
+  1.0 | 1.1 | 1.2) ;;
   *)
-    echo "usage: scripts/signoff.sh [1.0|1.1]" >&2
+    echo "usage: scripts/signoff.sh [1.0|1.1|1.2]" >&2
     exit 2
     ;;
 esac
@@ -18,6 +21,14 @@ mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
+
+finish() {
+  if ((failed)); then
+    echo "failed: ${failures[*]}"
+  fi
+  echo "$passed passed, $failed failed"
+  ((failed == 0))
+}
 
 step() {
   local name=$1
@@ -34,6 +45,62 @@ step() {
   fi
 }
 
+# RELEASE 1.2
+# The power variant's layouts (flow/power, build/power), synthesized from release 1.1's sources,
+# the patched copy in build/eco/state_limit/src, whose scripts run the simulations so that they
+# read release 1.1's RTL, model and bench.
+release_12() {
+  local variant=(VARIANT=power)
+  local src=build/eco/state_limit/src
+  local partition=$PWD/build/power/prs_partition
+  local cluster=$PWD/build/power/prs_cluster
+  step sources make eco-sources
+  step partition_handoff make handoff LEVEL=prs_partition "${variant[@]}"
+  ((failed)) && { finish; return; }
+  step cluster_handoff make handoff LEVEL=prs_cluster "${variant[@]}"
+  ((failed)) && { finish; return; }
+
+  # SIGN-OFF COMMAND
+  step signoff_partition signoff run signoff/prs_partition_power.toml --out build/so_partition_power
+  step signoff_cluster signoff run signoff/prs_cluster_power.toml --out build/so_cluster_power
+
+  # OWN CHECKS ON THE RELEASE 1.2 LAYOUTS
+  step partition_power_classes scripts/power_classes.py --run build/so_partition_power \
+    --baseline runs/power-classes-1.1.tsv --title "release 1.2 partition" --tsv build/so_partition_power/classes.tsv
+  step power_classes_case tests/cases/power_classes_bad.sh build/so_partition_power build/cases/power_classes
+  step partition_floorplan make check-floorplan LEVEL=prs_partition CHECK_STAGE=6_final "${variant[@]}"
+  step partition_targets make check-targets LEVEL=prs_partition CHECK_STAGE=6_final "${variant[@]}"
+  step cluster_targets make check-targets LEVEL=prs_cluster CHECK_STAGE=6_final "${variant[@]}"
+  step partition_spares make check-spares LEVEL=prs_partition "${variant[@]}"
+  step cluster_spares make check-spares LEVEL=prs_cluster "${variant[@]}"
+  step spares_case make check-spares-case LEVEL=prs_partition "${variant[@]}"
+  step partition_scan_shift $src/scripts/run_scan_shift.sh --level prs_partition --netlist "$partition/6_final.v"
+  step cluster_scan_shift $src/scripts/run_scan_shift.sh --level prs_cluster --netlist "$cluster/6_final.v" \
+    --extra "$partition/6_final.v" --partition-chains "$partition/scan/chains.tsv"
+  step bist_netlist $src/scripts/run_bist_fault.sh --netlist "$partition/6_final.v"
+  step bist_cluster_netlist $src/scripts/run_bist_fault.sh --cluster-netlist "$cluster/6_final.v" \
+    --partition-netlist "$partition/6_final.v"
+  step fourstate $src/scripts/run_fourstate.sh
+  local flat=("${variant[@]}" IR_PARTITION_RUN=build/so_partition_power IR_TOP_RUN=build/so_cluster_power)
+  step flat_timing make flat-timing "${flat[@]}"
+  step flat_skew make flat-skew "${flat[@]}"
+  step flat_ir make flat-ir "${flat[@]}"
+  step flat_ir_reconcile make flat-ir-reconcile "${flat[@]}"
+  step hot_spots make hot-spots "${flat[@]}"
+  step ir_maps make ir-maps
+  step virus $src/scripts/run_virus.sh --out "$PWD/build/virus" --partition-netlist "$partition/6_final.v" \
+    --cluster-netlist "$cluster/6_final.v"
+  step partition_view_corners make check-view-corners LEVEL=prs_partition "${variant[@]}"
+  step cluster_view_corners make check-view-corners LEVEL=prs_cluster "${variant[@]}"
+  step view_corners_case make check-view-corners-case LEVEL=prs_partition "${variant[@]}"
+  finish
+}
+
+if [[ $release == 1.2 ]]; then
+  release_12
+  exit $?
+fi
+
 # LAYOUTS AND HAND-OFF VIEWS
 # The top reads the partition's views, so a failed partition stops the run here.
 step partition_handoff make handoff LEVEL=prs_partition
@@ -42,6 +109,10 @@ step cluster_handoff make handoff LEVEL=prs_cluster
 ((failed)) && { echo "failed: ${failures[*]}"; exit 1; }
 
 if [[ $release == 1.0 ]]; then
+  # RELEASE FILES
+  step release_files make release-files RELEASE=1.0
+  step release_files_case make release-files-case RELEASE=1.0
+
   # SIGN-OFF COMMAND
   # The flat IR and hot-spot checks read the layout and power of these two runs.
   step signoff_partition signoff run signoff/prs_partition.toml --out build/so_partition_full
@@ -71,6 +142,10 @@ else
   # ECO 1 ON THE RELEASE LAYOUTS
   step eco make eco-handoff
   ((failed)) && { echo "failed: ${failures[*]}"; exit 1; }
+
+  # RELEASE FILES
+  step release_files make release-files RELEASE=1.1
+  step release_files_case make release-files-case RELEASE=1.1
 
   # SIGN-OFF COMMAND
   step signoff_partition signoff run signoff/prs_partition_state_limit.toml --out build/so_partition_state_limit
@@ -113,8 +188,4 @@ else
   step view_corners_case make check-view-corners-case LEVEL=prs_partition VIEW_CORNERS_DIR=$eco/prs_partition/abstract
 fi
 
-if ((failed)); then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+finish

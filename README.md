@@ -8,6 +8,8 @@ The routed top (run top-route-4, run 10, rebuilt by `make signoff` from a clean 
 
 **Status: release 1.1 (ECO 1, the programmable state limit) is released at commit `adc063b`, release run make-signoff-7: `prs_partition-state_limit` and `prs_cluster-state_limit` each give SIGNOFF PASS with 30 checks, and `signoff run --release` passes on both. Release 1.0 stays at commit `faaec7a`, release run make-signoff-3.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off, and every project check passes on the ECO layouts (`runs/make-signoff-7.rst`). ECO 1 leaves the top's layout as released, so the top's ECO configuration freezes nothing: `make eco-top-unchanged`, a step of `make signoff`, holds the top's DEF, netlist and SPEF to the release files byte for byte and fails the run if they differ, and a copy with one cell moved one site fails it. Runs make-signoff-4 to make-signoff-6 built the same layout files and figures, with the top OPEN on a frozen table that its configuration then held and that the sign-off refuses to judge on a layout equal to its start. `make signoff RELEASE=1.0` signs off release 1.0's own layouts; it last ran as make-signoff-8 (commit `adc063b`: 22 of 22 steps, SIGNOFF PASS at both levels with make-signoff-3's figures, `runs/make-signoff-8.rst`).
 
+**Release 1.2 (partition power recovery with spare cells) is in progress and not signed off.** Its flow variant (`flow/power`, `build/power`, `make ... VARIANT=power`) and configurations (`signoff/prs_partition_power.toml`, `signoff/prs_cluster_power.toml`) are in place, and `make signoff RELEASE=1.2` runs its steps; the default `make signoff` stays release 1.1 until 1.2 passes. Release 1.1's partition cells draw 9.759 mW (`runs/power-breakdown-1.rst`); the best 1.2 layout so far draws 9.291 mW, 4.8% under against the 10% asked, and passes the sign-off's logic, timing and gatesim checks with its 37 spare groups (`runs/power-1.rst`, layout D). Open for 1.2: the power goal (8.783 mW), the hot-spot ratio of fresh layouts (2.12 to 2.18 against 2), global routing of the committed flow at the action column, the top's timing with spares (-31.7 ps in its trial), and the release run. `make signoff RELEASE=1.0` and `RELEASE=1.1` now hold their DEF, netlist and SPEF to the sha256 in `releases/` (`make release-files`), checked on make-signoff-7's and make-signoff-8's builds; no run from the current commit has been made yet.
+
 ## Targets and results
 
 Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-7 (commit `adc063b`, with the release runs and DRC seeds on its build), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
