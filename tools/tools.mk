@@ -19,6 +19,10 @@ EQUIV = tools/equiv.sh
 PNR_SETTINGS = tools/pnr_settings.tcl
 export PNR_SETTINGS
 
+# Clock tree options of the router's own, which release 1.2's tree stage sources
+TREE_SETTINGS = tools/tree_settings.tcl
+export TREE_SETTINGS
+
 # ECO SYNTHESIS
 # The synthesis script reads rtl/ and constraints/ from the folder it runs in, so the ECO's
 # patched copy is synthesized from there, with the release's settings.
