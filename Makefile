@@ -55,7 +55,7 @@ place: pdn
 	$(STAGE) $(LEVEL) 3_place $(STAGE_INPUTS)
 
 cts: place
-	$(STAGE) $(LEVEL) 4_cts $(STAGE_INPUTS)
+	$(STAGE) $(LEVEL) 4_cts $(STAGE_INPUTS) $(if $(VARIANT),$(TREE_SETTINGS))
 
 route: cts
 	$(STAGE) $(LEVEL) 5_route $(STAGE_INPUTS)

@@ -105,6 +105,12 @@ puts "Shift and field logic: [llength $padded] cells padded"
 # timing-driven placement wherever the constraints leave it free.
 set_dont_touch [get_nets $scan_enable_port]
 set_disable_timing [get_ports $scan_enable_port]
+# The placer's timing estimates and its view of the routes take the routing layers and the
+# reserve of each layer that global routing keeps. Without them, four placements with spare
+# groups ended global routing over capacity at the action column; with them, the same flow
+# routed within capacity.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_placement -timing_driven -density $place_density
 
 # SPARE CELLS

@@ -121,7 +121,15 @@ foreach inst [$block getInsts] {
 puts "Clock gates: $fast_gates with enables from ports made $port_gate_master"
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Release 1.2 aims the tree at a lower slew than the libraries' limits, which gave fewer
+# buffers and an earlier mean arrival; the router's own options for it stand in TREE_SETTINGS.
+set tree_options {}
+if {[info exists ::env(TREE_SETTINGS)]} {
+  source $::env(TREE_SETTINGS)
+  set tree_options [tree_options]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  {*}$tree_options
 
 # Scan chains reordered along the tree
 source [file join [file dirname [info script]] .. scan restitch.tcl]

@@ -165,6 +165,18 @@ if {[llength [info commands routed_repair]]} {
 # mends the ends that the new wires left short: on one layout recovery gave 3,064 cells
 # another size or threshold, the new wires left setup at -82 ps, and the round closed it.
 source [file join [file dirname [info script]] .. common recovery.tcl]
+# Markers left by a detailed route get up to two rounds on their own nets. Extraction stops on
+# a short, so the recovery's reroute is mended so before its wires are extracted: on one
+# layout it ended with 3 markers after 30 passes, and the extraction stopped on them.
+proc mend_markers {what} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set names [marker_nets $::eco_drc_file]
+    if {![llength $names]} break
+    puts "$what: round $round, [unroute $names] nets with markers routed again"
+    detailed_route -output_drc $::eco_drc_file -verbose 1
+  }
+  puts "$what: [llength [marker_nets $::eco_drc_file]] nets with markers left"
+}
 proc read_extraction {name} {
   extract_routed $::rc_rules
   set file [file join $::build_dir $name.spef]
@@ -199,6 +211,7 @@ if {$final_recover_margin ne ""} {
   set rerouted [unroute [lsort -unique $touched]]
   global_route -end_incremental
   detailed_route -output_drc $eco_drc_file -verbose 1
+  mend_markers Recovery
   read_extraction 6_recover
   puts [format "Recovery: %d nets routed again, setup slack %.1f, hold slack %.1f after" $rerouted \
     [worst_slack -max] [worst_slack -min]]
@@ -220,13 +233,7 @@ if {$threshold_margin ne ""} {
 }
 
 # Markers left after the ECO get two more rounds on their own nets.
-for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $eco_drc_file]
-  if {![llength $names]} break
-  puts "ECO: round $round, [unroute $names] nets with markers routed again"
-  detailed_route -output_drc $eco_drc_file -verbose 1
-}
-puts "ECO: [llength [marker_nets $eco_drc_file]] nets with markers left"
+mend_markers ECO
 
 # PORT BUFFERS
 set unbuffered {}

@@ -3,6 +3,12 @@
 # order, grid, constraints, uncertainty, derates and margins stay as in release 1.1.
 source [file join [file dirname [info script]] .. .. prs_partition settings.tcl]
 
+# THREADS
+# Placement, the tree and routing come out otherwise at another thread count: the same scripts
+# gave -57 ps after the tree at eight threads and -155 ps at four. The variant's partition is
+# laid out at four threads, whatever THREADS says, so that its layouts repeat.
+set_thread_count 4
+
 # POWER RECOVERY
 # After setup repair on the tree and on global routes, paths keep this much setup slack (ps)
 # and the rest goes to power. The repair on global routes aims at 30 ps, because setup moved
