@@ -78,8 +78,17 @@ proc shortened_view {corner mean} {
   return $copy
 }
 
+# Release 1.2: the tree builder balances the partitions' pins against the top's latest
+# registers, not their mean, and the delay cells below can only make a pin later. With release
+# 1.2's partition the pins came out up to 40 ps late against the top's mean and no delay cell
+# could help, so the copies take a mean longer by partition_tree_lead, the tree reaches the
+# pins that much earlier, and the delay cells bring them back to the target.
+if {![info exists partition_tree_lead]} {
+  set partition_tree_lead 0.0
+}
 foreach corner [list $setup_corner $hold_corner] {
-  dict set partition_libs $corner [shortened_view $corner [partition_latency $corner]]
+  dict set partition_libs $corner [shortened_view $corner \
+    [expr {[partition_latency $corner] + $partition_tree_lead}]]
 }
 
 # DESIGN
@@ -210,67 +219,8 @@ puts "Clock gate enables: $moved gates moved beside their clock gates"
 # CLOCK TREES
 # Both clocks get their trees in one call. The partitions' clock pins are balanced by the
 # insertion delay in their views, which clock_tree_latency reports below.
-# Release 1.2: the spare flops stand in every channel, far from the registers, and with them
-# in the tree the top's registers came 76 ps later than in release 1.1 (a mean of 811 ps
-# against 735), which the port budgets that follow that mean then lacked (hdr_valid into the
-# partitions missed by 32 ps). They are taken off the clock before the tree is built and
-# clocked after it from the nearest leaf that no clock gate drives.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_g*_flop_* [$inst getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    lappend spare_flops [list $inst [[$clock_pin getNet] getName]]
-    $clock_pin disconnect
-  }
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 detailed_placement
-proc ungated_leaf {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return [expr {[llength [$net getBTerms]] > 0}]
-    }
-    set master [[$driver getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {[string match *_core_clk [$net getName]] && [ungated_leaf [$net getName]]} {
-    lappend leaves [list [$inst getLocation] $net]
-  }
-}
-foreach entry $spare_flops {
-  set inst [lindex $entry 0]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf location net
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf of core_clk for spare flop [$inst getName]"
-  }
-  [$inst findITerm CLK] connect $best
-}
-puts "Spare flops: [llength $spare_flops] clocked from the nearest of [llength $leaves] ungated leaves"
 
 # TIMING AFTER THE TREE
 # Port budgets follow the mean register arrival, which exists only now. The constraints pick

@@ -26,3 +26,10 @@ set spare_cells {
   xor2 XOR2x1_ASAP7_75t_R 1
   flop SDFHx1_ASAP7_75t_R 1
 }
+
+# PARTITION CLOCK PINS
+# The tree builder reaches the partitions' clock pins this much earlier (ps) than their mean
+# latency asks, and the delay cells at the pins make up the rest. With none, the pins of a
+# top with release 1.2's partition came 8 to 40 ps late against the target at the tree stage
+# and 22 ps late in flat timing, with no delay cell to take back.
+set partition_tree_lead 50.0

@@ -232,6 +232,167 @@ if {$threshold_margin ne ""} {
     $raised $kept [worst_slack -max] [worst_slack -min]]
 }
 
+# SLEW ON HELD NETS
+# Both modes hold test_mode, and the functional mode scan_en, by case analysis, so the flow's
+# timing reads no slew on their nets and no repair sees them, while the sign-off judges every
+# pin's slew. On one layout repair had split a branch off the test-mode tree to two clock gates
+# 120 um away, and the sign-off read 365 ps at their SE pins against 320. With the case
+# analysis lifted on extracted wires, the driver of each pin over the limit that only then
+# shows gets twice its drive, and its nets are routed again.
+proc doubled_cell {master} {
+  if {![regexp {^(INV|BUF)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach candidate [get_lib_cells */${kind}x*_$suffix] {
+    set name [get_name $candidate]
+    if {[regexp "^${kind}x(\[0-9\]+)\[a-z\]*_$suffix\$" $name -> candidate_size] && $candidate_size >= 2 * $size
+        && ($best eq "" || $candidate_size < $best_size)} {
+      set best $name
+      set best_size $candidate_size
+    }
+  }
+  return $best
+}
+proc slew_violators {} {
+  with_output_to_variable slews {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $slews \n] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  lsort -unique $pins
+}
+read_extraction 6_held
+set seen [slew_violators]
+unset_case_analysis [get_ports [list $test_mode_port $scan_enable_port]]
+set before [layout_state]
+set resized {}
+# Up to three rounds, each on the same extracted wires, until no such pin is over.
+for {set round 1} {$round <= 3} {incr round} {
+  set doubled {}
+  foreach pin_name [slew_violators] {
+    # Pins that the flow's timing already saw are left to the repairs before.
+    if {$pin_name in $seen} continue
+    # Brackets in a name would read as a pattern.
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+      error "held nets: pin $pin_name not found"
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      error "held nets: no driver of $pin_name"
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {[$inst getName] in $doubled} continue
+    set stronger [doubled_cell [[$inst getMaster] getName]]
+    if {$stronger eq ""} {
+      error "held nets: no stronger cell for [$inst getName], which drives $pin_name over the slew limit"
+    }
+    # The test trees' cells are held from repair, which may not remove them; a larger cell of
+    # the same function is no such change.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    $inst setDoNotTouch $held
+    lappend doubled [$inst getName]
+}
+lappend resized {*}$doubled
+if {![llength $doubled]} break
+}
+set resized [lsort -unique $resized]
+apply_constraints
+puts "Held nets: [llength $resized] drivers given twice the drive: $resized"
+if {[llength $resized]} {
+  global_route -start_incremental
+  detailed_placement
+  set touched {}
+  dict for {key value} [layout_state] {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match pin:* $key]} {
+      lappend touched $value
+      if {[dict exists $before $key]} {
+        lappend touched [dict get $before $key]
+      }
+    } elseif {[set inst [$block findInst [string range $key 5 end]]] ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set rerouted [unroute [lsort -unique $touched]]
+  global_route -end_incremental
+  detailed_route -output_drc $eco_drc_file -verbose 1
+  puts "Held nets: $rerouted nets routed again"
+}
+
+# FUNCTIONAL FIGURES
+# The shift-mode step below leaves the session in shift mode, so the functional figures are
+# taken here, on the wires of every change so far.
+read_extraction 6_functional
+puts "Functional mode, final changes:"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_setup.rpt]
+report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_hold.rpt]
+
+# SHIFT MODE HOLD
+# The routing stage buffers the scan inputs' ends under the hold margin in shift mode, but the
+# recovery above resizes and reroutes after it. On one layout the sign-off then read -1.0 ps of
+# hold at FF from scan_in[10], where the routing stage had left 6 ps; so the ends under the
+# margin get one buffer ahead of their pin once more, and the changed nets are routed again.
+set before [layout_state]
+global_route -start_incremental
+set_mode shift
+read_sdc $shift_sdc_file
+with_output_to_variable shift_hold_ends {
+  report_checks -path_delay min -scenes $hold_corner -slack_max $hold_margin -group_path_count 100 \
+    -endpoint_path_count 1 -format end
+}
+set shift_pins {}
+foreach line [split $shift_hold_ends \n] {
+  if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+    lappend shift_pins $pin
+  }
+}
+set shift_pins [lsort -unique $shift_pins]
+foreach pin $shift_pins {
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name shift_hold_eco
+}
+detailed_placement
+set touched {}
+dict for {key value} [layout_state] {
+  if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+  if {[string match pin:* $key]} {
+    lappend touched $value
+    if {[dict exists $before $key]} {
+      lappend touched [dict get $before $key]
+    }
+  } elseif {[set inst [$block findInst [string range $key 5 end]]] ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set rerouted [unroute [lsort -unique $touched]]
+global_route -end_incremental
+if {[llength $touched]} {
+  detailed_route -output_drc $eco_drc_file -verbose 1
+}
+puts "Shift mode: [llength $shift_pins] ends under the hold margin buffered, $rerouted nets routed again"
+
 # Markers left after the ECO get two more rounds on their own nets.
 mend_markers ECO
 
@@ -315,6 +476,8 @@ write_spef $spef_file
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $spef_file
 }
+# The session is in shift mode here, so these figures are shift mode's.
+puts "Shift mode, final layout:"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -322,7 +485,5 @@ report_tns -min -digits 1
 report_clock_latency -corner $setup_corner -digits 1
 report_clock_latency -corner $hold_corner -digits 1
 report_design_area
-report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_setup.rpt]
 report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_hold.rpt]
+  -fields {fanout cap slew} -digits 1 > [report_file 6_finish_shift_hold.rpt]
