@@ -120,6 +120,33 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates: $fast_gates with enables from ports made $port_gate_master"
 
+# A gate whose enable comes from one input port goes beside that port's pin, so that only the
+# gate's own clock branch, and not the port's wire, lies between the pin and the enable. The
+# top reads the partition's setup on hdr_valid from its view: with the tree's slew aim of
+# 50 ps it was -46.5 ps (rise) against -74.8 in release 1.1, and the top's flow missed
+# hdr_valid into the east column by 9.1 ps; with the gates beside their ports it was -57.5 ps
+# and the top's flow met it with no slack to spare.
+set moved_gates 0
+set core_box [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set ports {}
+  foreach start [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only] {
+    if {[get_property $start is_port]} {
+      lappend ports [get_full_name $start]
+    }
+  }
+  set ports [lsort -unique $ports]
+  if {[llength $ports] != 1} continue
+  set pin [[$block findBTerm [lindex $ports 0]] getBBox]
+  set x [expr {min(max([$pin xCenter], [$core_box xMin] + 2000), [$core_box xMax] - 4000)}]
+  set y [expr {min(max([$pin yCenter], [$core_box yMin] + 2000), [$core_box yMax] - 2000)}]
+  $inst setLocation $x $y
+  incr moved_gates
+}
+detailed_placement
+puts "Clock gates: $moved_gates gates moved beside the one input port that enables them"
+
 # CLOCK TREE
 # Release 1.2 aims the tree at a lower slew than the libraries' limits, which gave fewer
 # buffers and an earlier mean arrival; the router's own options for it stand in TREE_SETTINGS.

@@ -259,13 +259,13 @@ proc slew_violators {} {
   with_output_to_variable slews {
     report_check_types -max_slew -violators
   }
-  set pins {}
+  set pins [dict create]
   foreach line [split $slews \n] {
-    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-      lappend pins $pin_name
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+      dict set pins $pin_name $slew
     }
   }
-  lsort -unique $pins
+  return $pins
 }
 read_extraction 6_held
 set seen [slew_violators]
@@ -275,9 +275,11 @@ set resized {}
 # Up to three rounds, each on the same extracted wires, until no such pin is over.
 for {set round 1} {$round <= 3} {incr round} {
   set doubled {}
-  foreach pin_name [slew_violators] {
-    # Pins that the flow's timing already saw are left to the repairs before.
-    if {$pin_name in $seen} continue
+  dict for {pin_name slew} [slew_violators] {
+    # Pins whose slew the flow's timing already read in full are left to the repairs before;
+    # under case analysis it may read part of a held net's slew (330 ps where the lifted
+    # timing read 441 on one layout).
+    if {[dict exists $seen $pin_name] && $slew <= [dict get $seen $pin_name] + 5.0} continue
     # Brackets in a name would read as a pattern.
     set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
     if {[llength $pin] != 1} {
@@ -353,6 +355,33 @@ report_checks -path_delay min -scenes $hold_corner -group_path_count 20 -endpoin
 # margin get one buffer ahead of their pin once more, and the changed nets are routed again.
 set before [layout_state]
 global_route -start_incremental
+
+# SPARE MASTERS
+# The spare flops stay free for the tree builder, which stops on a held flop, and a repair
+# once made one of them SDFHx2; each spare gets its planned cell back here, in the same round.
+source [file join [file dirname [info script]] .. common spares.tcl]
+set restored 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> word]} continue
+  set planned ""
+  foreach {spare_word master count} $spare_cells {
+    if {$spare_word eq $word} {
+      set planned $master
+    }
+  }
+  if {$planned eq ""} {
+    error "spare masters: [$inst getName] has no cell in the plan"
+  }
+  if {[[$inst getMaster] getName] ne $planned} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $planned]
+    $inst setDoNotTouch $held
+    incr restored
+  }
+}
+puts "Spare masters: $restored spares given their planned cell back"
+
 set_mode shift
 read_sdc $shift_sdc_file
 with_output_to_variable shift_hold_ends {
