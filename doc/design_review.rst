@@ -291,19 +291,19 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - critical
      - The target is on standard-cell power (``power_mw - macro_power_mw``), at least 10% under release 1.1's 9.759 mW. The breakdown by group and class came first (Power breakdown 1), and the plan gives the expected saving by class.
      - Power breakdown 1; the same breakdown of each release 1.2 layout (Power 1); the goal ``cell_power_mw`` in ``prs_partition-power``.
-     - open: the best layout so far draws 9.291 mW (Power 1, layout D)
+     - open: the flow's layout draws 8.959 mW, 8.2% under (Power 2, layout I), and the best 8.880 mW, 9.0% under (layout E); the goal is listed in ``signoff/pending``
    * - P-2
      - The hot-spot check divides by the cluster's mean, so a cut of 1 mW a partition that misses the hottest bins raises their ratio: the worst bin, 1.90, would read about 2.04.
      - critical
      - Every layout is judged by the hot-spot ratio against the new mean beside its power.
      - The hot-spot check on each candidate partition with release 1.1's top (Power 1); ``hot_spots`` in the release run.
-     - open: every fresh layout so far reads 2.13 to 2.18, in a bin of the extractor's lanes and the select buffers ahead of them
+     - open: every fresh layout so far reads 2.13 to 2.18 (F: 2.14, four bins over), in a bin of the extractor's lanes and the select buffers ahead of them (Power 1, Power 2)
    * - P-3
      - Spare flops outside the chains with their clock pins tied leave unclocked register pins, which the timing check, the flat loader, the floorplan check and full scan all refuse.
      - major
      - A spare flop hangs on the free clock net when it is placed, so the tree serves it from an ungated leaf, with D tied and its scan enable on the enable port, and the stitcher takes it into a chain. ``make check-spares`` holds this.
      - ``check-spares`` and its three bad copies on each layout; the trial sign-off of a layout with spares (constrained, equiv, structure, gatesim) and the scan shift through every chain.
-     - open: on the trial layout (Power 1, layout D) ``check-spares`` and its bad copies, the scan shift through all 24 chains with the 37 spare flops, and the sign-off's logic, timing and gatesim checks (equiv, structure and constrained among them) pass; the top's groups are not yet laid out in a layout that meets timing
+     - open: on layout D (Power 1) ``check-spares`` and its bad copies, the scan shift through all 24 chains with the 37 spare flops, and the sign-off's logic, timing and gatesim checks pass; on layout I (Power 2) ``check-spares``, the scan shift through all 24 chains and the sign-off's timing and power checks pass; the top's groups are not yet laid out in a layout that meets timing
    * - P-4
      - The settings that a power layout changes are shared with the flows that rebuild releases 1.0 and 1.1, and nothing compared their rebuilt files with those released.
      - major
@@ -315,7 +315,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
      - major
      - The top is laid out again from placement with its spare groups and a tree aimed at the new partition's latency report. Its own cells draw no more than release 1.1's 29.388 mW, within 2% (goal ``top_cell_power_mw`` in ``prs_cluster-power``).
      - Flat skew on the release 1.2 layouts; the top's own power in the release run.
-     - open: one trial top with spare groups was routed, with the flow's setup at -31.7 ps (Power 1)
+     - open: the top's tree now reaches the partitions' pins early and delay cells aim them, and a trial top with layout E's views read a flat skew of 62.7 ps and its mean -4.5 ps from the flat mean at SS (Power 2); the top's flow still misses setup, by 23.7 ps with layout I's views, on ``hdr_valid`` into the east column and on a partition's output
 
 The review of ECO 1 also worked through cases that hold:
 

@@ -895,6 +895,7 @@ The layouts of Power 1 and Power 2 changed the section above as follows.
 - Placement takes the routing layers and global routing's reserve (a fifth of each layer) before it starts, and the partition is laid out at four threads whatever ``THREADS`` says, because its placement, tree and routes differ with the thread count.
 - The partition's tree aims at 50 ps of slew at the register clock pins, an option of the router's own in ``tools/tree_settings.tcl``: 412 tree buffers against 556, and the registers' mean arrival at SS at 375 ps against 411.
 - The five clock gates whose enables come from ports are SLVT and stand beside their port's pin, because with the shallower tree the partition's setup on ``hdr_valid``, as its view gives it to the top, moved from release 1.1's -74.8 ps to -46.5, and the top missed that path into the east column.
-- At the finish, slack beyond 15 ps goes to power on extracted wires, the changed nets are routed again with one repair round, and cells keep LVT or SLVT only on paths within 20 ps. After that the finish doubles the drive of any cell whose pin shows a slew over the limit only once the case analysis on ``test_mode`` and ``scan_en`` is lifted, gives the spares their planned cells back, and buffers the shift-mode hold ends under the margin once more.
+- The driver of each such gate's enable drives the gate alone, at four times the drive, and is held through the repairs, since the partition's own budget for ``hdr_valid`` leaves that path slack that no repair spends on speed.
+- At the finish, slack beyond 15 ps goes to power on extracted wires, the changed nets are routed again with one repair round, and cells keep LVT or SLVT only on paths within 20 ps. A round that keeps nothing is tried again at a margin 5 and 10 ps larger. After that the finish gives a stronger driver to any pin over the slew limit with the case analysis on ``test_mode`` and ``scan_en`` lifted, gives the spares their planned cells back, and buffers the shift-mode hold ends under the margin once more, at both corners.
 - The top's tree builder reaches the partitions' clock pins 50 ps earlier than their mean latency asks, and the delay cells at the pins make up the rest, because the builder balances the pins against the top's latest registers and the pins had come late.
-- The goal on standard-cell power is missed: the flow's layout draws 8.960 mW (8.2% under release 1.1, Power 2, layout F), and the best layout, without the gates beside their ports, 8.880 mW (9.0%). The miss stands in ``signoff/pending``.
+- The goal on standard-cell power is missed: the flow's layout draws 8.959 mW (8.2% under release 1.1, Power 2, layout I), and the best layout, without the gates beside their ports, 8.880 mW (9.0%). The miss stands in ``signoff/pending``.

@@ -65,7 +65,8 @@ RULES = [
     ("n", r"^scan_link_buffer_", "scan_links"),
     ("n", r"^(vector|window|pass)_repeater[0-9]", "repeaters"),
     ("n", r"^u_(core|bus)_reset_sync_(tree_|removal[0-9])", "resets"),
-    ("n", r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout|buffer)[0-9]", "repair"),
+    # gate_enable_split buffers take the other loads off a port-enabled clock gate's enable
+    ("n", r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout|buffer|gate_enable_split)[0-9]", "repair"),
     ("n", r"^(_[0-9]+_|remap[0-9]|clone[0-9]|gate_clone[0-9]|eco[0-9])", "logic"),
 ]
 

@@ -147,6 +147,51 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Clock gates: $moved_gates gates moved beside the one input port that enables them"
 
+# The enable's driver of such a gate drives the gate alone, at four times the drive, and is
+# held through the repairs after. On layout F the enable of the window's input gate came from
+# an AND2x2 that also fed the hdr_ready logic, 14.4 fF, in 46 ps with 84 ps of slew, which the
+# partition's own budget for hdr_valid left with 29 ps to spare, so no repair sped it up, while
+# the top, which reads that path in the partition's view, met hdr_valid by 0 to 2 ps at best.
+# With a driver of its own the view's setup on hdr_valid came to -75.5 ps against -57.5.
+set split_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set ports {}
+  foreach start [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only] {
+    if {[get_property $start is_port]} {
+      lappend ports [get_full_name $start]
+    }
+  }
+  if {[llength [lsort -unique $ports]] != 1} continue
+  set enable_pin [get_pins [$inst getName]/ENA]
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $enable_pin] -filter "direction == output"]
+  if {[llength $driver_pin] != 1} continue
+  set driver [$block findInst [get_full_name [get_cells -of_objects $driver_pin]]]
+  set others {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $enable_pin] -filter "direction == input"] {
+    if {[get_full_name $pin] ne [get_full_name $enable_pin]} {
+      lappend others $pin
+    }
+  }
+  if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
+  if {[llength $others]} {
+    set split [insert_buffer -buffer_cell $enable_split_buffer -load_pins $others \
+      -buffer_name gate_enable_split -net_name gate_enable_split]
+    [$block findInst [get_full_name $split]] setDoNotTouch 1
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^([A-Z0-9]+)x([0-9]+)(p[0-9]+)?_(ASAP7_75t_)[A-Z]+$} $master -> function size fraction stem]} {
+    set stronger [[ord::get_db] findMaster ${function}x4_${stem}SL]
+    if {$stronger ne "NULL"} {
+      $driver swapMaster $stronger
+    }
+  }
+  $driver setDoNotTouch 1
+  incr split_gates
+}
+detailed_placement
+puts "Clock gates: $split_gates enables from ports given a driver of their own"
+
 # CLOCK TREE
 # Release 1.2 aims the tree at a lower slew than the libraries' limits, which gave fewer
 # buffers and an earlier mean arrival; the router's own options for it stand in TREE_SETTINGS.

@@ -190,7 +190,15 @@ if {$final_recover_margin ne ""} {
   puts [format "Recovery: setup slack %.1f, hold slack %.1f before" [worst_slack -max] [worst_slack -min]]
   set before [layout_state]
   global_route -start_incremental
-  repair_timing -recover_power 100 -setup_margin $final_recover_margin
+  # The router takes a whole recovery back when it leaves any end short: on one layout its
+  # 4,133 resized cells left one end at -0.1 ps, and nothing was kept. It tries again with a
+  # margin 5 ps larger, twice.
+  foreach margin [list $final_recover_margin [expr {$final_recover_margin + 5}] \
+      [expr {$final_recover_margin + 10}]] {
+    repair_timing -recover_power 100 -setup_margin $margin
+    if {[layout_state] ne $before} break
+    puts "Recovery: nothing kept at a margin of $margin ps"
+  }
   detailed_placement
   set touched {}
   dict for {key value} [layout_state] {
@@ -232,28 +240,49 @@ if {$threshold_margin ne ""} {
     $raised $kept [worst_slack -max] [worst_slack -min]]
 }
 
-# SLEW ON HELD NETS
+# SLEW AT THE FINISH
 # Both modes hold test_mode, and the functional mode scan_en, by case analysis, so the flow's
 # timing reads no slew on their nets and no repair sees them, while the sign-off judges every
 # pin's slew. On one layout repair had split a branch off the test-mode tree to two clock gates
-# 120 um away, and the sign-off read 365 ps at their SE pins against 320. With the case
-# analysis lifted on extracted wires, the driver of each pin over the limit that only then
-# shows gets twice its drive, and its nets are routed again.
+# 120 um away, and the sign-off read 365 ps at their SE pins against 320. The threshold pass
+# above, after the last repair, weakens drivers too: on another layout four logic pins came
+# to 324 to 330 ps. So with the case analysis lifted, on extracted wires, the driver of each
+# pin over the limit gets twice its drive (or the next size, or SLVT), up to three rounds, and
+# its nets are routed again.
 proc doubled_cell {master} {
-  if {![regexp {^(INV|BUF)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+  # The smallest cell of the same function and threshold with at least twice the drive, else
+  # the next larger one, else the same size at SLVT
+  if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?([a-z]*)_(ASAP7_75t_)([A-Z]+)$} $master -> function size fraction suffix stem vt]} {
     return ""
   }
+  set current [expr {$size + ($fraction ne "" ? 0.5 : 0.0)}]
   set best ""
   set best_size 0
-  foreach candidate [get_lib_cells */${kind}x*_$suffix] {
+  set larger ""
+  set larger_size 0
+  foreach candidate [get_lib_cells */${function}x*_$stem$vt] {
     set name [get_name $candidate]
-    if {[regexp "^${kind}x(\[0-9\]+)\[a-z\]*_$suffix\$" $name -> candidate_size] && $candidate_size >= 2 * $size
-        && ($best eq "" || $candidate_size < $best_size)} {
+    if {![regexp "^${function}x(\[0-9\]+)(p\[0-9\]+)?\[a-z\]*_$stem$vt\$" $name -> candidate_size candidate_fraction]} continue
+    set value [expr {$candidate_size + ($candidate_fraction ne "" ? 0.5 : 0.0)}]
+    if {$value >= 2 * $current && ($best eq "" || $value < $best_size)} {
       set best $name
-      set best_size $candidate_size
+      set best_size $value
+    }
+    if {$value > $current && ($larger eq "" || $value < $larger_size)} {
+      set larger $name
+      set larger_size $value
     }
   }
-  return $best
+  if {$best ne ""} {
+    return $best
+  }
+  if {$larger ne ""} {
+    return $larger
+  }
+  if {$vt ne "SL" && [llength [get_lib_cells -quiet */${function}x$size$fraction${suffix}_${stem}SL]]} {
+    return ${function}x$size$fraction${suffix}_${stem}SL
+  }
+  return ""
 }
 proc slew_violators {} {
   with_output_to_variable slews {
@@ -268,7 +297,6 @@ proc slew_violators {} {
   return $pins
 }
 read_extraction 6_held
-set seen [slew_violators]
 unset_case_analysis [get_ports [list $test_mode_port $scan_enable_port]]
 set before [layout_state]
 set resized {}
@@ -276,10 +304,6 @@ set resized {}
 for {set round 1} {$round <= 3} {incr round} {
   set doubled {}
   dict for {pin_name slew} [slew_violators] {
-    # Pins whose slew the flow's timing already read in full are left to the repairs before;
-    # under case analysis it may read part of a held net's slew (330 ps where the lifted
-    # timing read 441 on one layout).
-    if {[dict exists $seen $pin_name] && $slew <= [dict get $seen $pin_name] + 5.0} continue
     # Brackets in a name would read as a pattern.
     set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
     if {[llength $pin] != 1} {
@@ -302,12 +326,14 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst swapMaster [[ord::get_db] findMaster $stronger]
     $inst setDoNotTouch $held
     lappend doubled [$inst getName]
-}
-lappend resized {*}$doubled
-if {![llength $doubled]} break
+  }
+  lappend resized {*}$doubled
+  if {![llength $doubled]} break
 }
 set resized [lsort -unique $resized]
-apply_constraints
+# The functional constraints hold both at 0. They are set again by hand: reading the
+# constraints anew would pick the port budgets' mean register again from these wires.
+set_case_analysis 0 [get_ports [list $test_mode_port $scan_enable_port]]
 puts "Held nets: [llength $resized] drivers given twice the drive: $resized"
 if {[llength $resized]} {
   global_route -start_incremental
@@ -384,19 +410,24 @@ puts "Spare masters: $restored spares given their planned cell back"
 
 set_mode shift
 read_sdc $shift_sdc_file
-with_output_to_variable shift_hold_ends {
-  report_checks -path_delay min -scenes $hold_corner -slack_max $hold_margin -group_path_count 100 \
-    -endpoint_path_count 1 -format end
-}
+# Both corners: the sign-off checks hold at each, and on one layout a scan input's first flop
+# met hold at FF and missed it by 1.9 ps at SS, where its clock comes later against the port's.
 set shift_pins {}
-foreach line [split $shift_hold_ends \n] {
-  if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
-    lappend shift_pins $pin
+foreach corner [list $hold_corner $setup_corner] {
+  with_output_to_variable shift_hold_ends {
+    report_checks -path_delay min -scenes $corner -slack_max $hold_margin -group_path_count 100 \
+      -endpoint_path_count 1 -format end
+  }
+  foreach line [split $shift_hold_ends \n] {
+    if {[regexp {^(\S+/\S+) \(} $line -> pin]} {
+      lappend shift_pins $pin
+    }
   }
 }
 set shift_pins [lsort -unique $shift_pins]
 foreach pin $shift_pins {
-  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name shift_hold_eco
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+    -buffer_name shift_hold_eco
 }
 detailed_placement
 set touched {}

@@ -36,6 +36,8 @@ set spare_flop_groups 1
 
 # CLOCK GATES
 set port_gate_master ICGx1_ASAP7_75t_SL
+# The buffer that takes the other loads of a port-enabled gate's enable driver
+set enable_split_buffer BUFx2_ASAP7_75t_SL
 
 # FINAL POWER RECOVERY
 # On extracted wires at the finish, paths keep this much setup slack (ps), and the cells

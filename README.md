@@ -8,45 +8,46 @@ The routed top (run top-route-4, run 10, rebuilt by `make signoff` from a clean 
 
 **Status: release 1.1 (ECO 1, the programmable state limit) is released at commit `adc063b`, release run make-signoff-7: `prs_partition-state_limit` and `prs_cluster-state_limit` each give SIGNOFF PASS with 30 checks, and `signoff run --release` passes on both. Release 1.0 stays at commit `faaec7a`, release run make-signoff-3.** Release 1.1 adds the partition register `LIMIT` (0x04), which bounds the states a packet may use, as an ECO on the routed release 1.0 layouts (`runs/eco-1.rst`). `make signoff` from a clean checkout rebuilds release 1.0's layouts, makes the ECO and signs it off, and every project check passes on the ECO layouts (`runs/make-signoff-7.rst`). ECO 1 leaves the top's layout as released, so the top's ECO configuration freezes nothing: `make eco-top-unchanged`, a step of `make signoff`, holds the top's DEF, netlist and SPEF to the release files byte for byte and fails the run if they differ, and a copy with one cell moved one site fails it. Runs make-signoff-4 to make-signoff-6 built the same layout files and figures, with the top OPEN on a frozen table that its configuration then held and that the sign-off refuses to judge on a layout equal to its start. `make signoff RELEASE=1.0` signs off release 1.0's own layouts; it last ran as make-signoff-8 (commit `adc063b`: 22 of 22 steps, SIGNOFF PASS at both levels with make-signoff-3's figures, `runs/make-signoff-8.rst`).
 
-**Release 1.2 (partition power recovery with spare cells) is in progress and not signed off.** Its flow variant (`flow/power`, `build/power`, `make ... VARIANT=power`) and configurations (`signoff/prs_partition_power.toml`, `signoff/prs_cluster_power.toml`) are in place, and `make signoff RELEASE=1.2` runs its steps; the default `make signoff` stays release 1.1 until 1.2 passes. Release 1.1's partition cells draw 9.759 mW (`runs/power-breakdown-1.rst`); the best 1.2 layout so far draws 9.291 mW, 4.8% under against the 10% asked, and passes the sign-off's logic, timing and gatesim checks with its 37 spare groups (`runs/power-1.rst`, layout D). Open for 1.2: the power goal (8.783 mW), the hot-spot ratio of fresh layouts (2.12 to 2.18 against 2), global routing of the committed flow at the action column, the top's timing with spares (-31.7 ps in its trial), and the release run. `make signoff RELEASE=1.0` and `RELEASE=1.1` now hold their DEF, netlist and SPEF to the sha256 in `releases/` (`make release-files`), checked on make-signoff-7's and make-signoff-8's builds; no run from the current commit has been made yet.
+**Release 1.2 (partition power recovery with spare cells) is in progress and not signed off; no release run has been made.** Its flow variant (`flow/power`, `build/power`, `make ... VARIANT=power`) and configurations (`signoff/prs_partition_power.toml`, `signoff/prs_cluster_power.toml`) are in place, and `make signoff RELEASE=1.2` runs its steps; the default `make signoff` stays release 1.1 until 1.2 passes. Release 1.1's partition cells draw 9.759 mW (`runs/power-breakdown-1.rst`). The variant's partition now routes with its 29 spare groups, and its layout I draws 8.959 mW, 8.2% under release 1.1, and passes the sign-off's timing and power checks, the spare check and the scan shift in a trial; the best layout, E, drew 8.880 mW, 9.0% under, but the top missed its timing with E's views (`runs/power-2.rst`). The goal of 10% (8.783 mW) is missed after three attempts and stands in `signoff/pending`. Open for 1.2: the top's timing with its spare groups (its flow misses setup by up to 23.7 ps on `hdr_valid` into the east column and on a partition's output, and each placement moves those paths by 10 ps or more), the hot-spot ratio of the fresh layouts (2.13 to 2.18 against 2), the top's own power, the release run with every own check, and `make signoff RELEASE=1.1` on the final commit. `make signoff RELEASE=1.0` and `RELEASE=1.1` hold their DEF, netlist and SPEF to the sha256 in `releases/` (`make release-files`), checked on make-signoff-7's and make-signoff-8's builds; no run from the current commit has been made yet.
 
 ## Targets and results
 
-Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-7 (commit `adc063b`, with the release runs and DRC seeds on its build), each from the step or report named in the last column. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
+Release 1.0's figures come from make-signoff-3 (commit `faaec7a`), release 1.1's from make-signoff-7 (commit `adc063b`, with the release runs and DRC seeds on its build), each from the step or report named in the last column. Release 1.2's are from trial layouts of the power variant recorded in `runs/power-2.rst` (layout I from the commit that adds its paragraph), from `signoff run ... --only` and the project's own checks run one by one, not from a release run. Power, drop and hot spots rest on the SRAMs' typical-only views and stated currents, and paths through the SRAMs on their typical-only timing, so those figures are estimates.
 
-| target | specification | release 1.0 | release 1.1 (ECO 1) | step |
-|---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | PASS, 30 checks; `--release` PASS (30 checks) | `signoff_partition`, release run |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | PASS, 30 checks (frozen not applicable); `--release` PASS (30 checks) | `signoff_cluster`, release run |
-| ECO cells added, removed, moved | goals: at most 70 added, 0 moved | - | 57 added, 6 removed, 0 moved, 0 resized | `signoff_partition` (frozen) |
-| ECO nets rerouted | goal: at most 250 | - | 209 | `signoff_partition` (frozen) |
-| frozen items of the ECO | pins, pin order, outline, clock tree (partition); the top's layout as released | - | partition: all hold, new flops' clocks excepted; top: DEF, netlist and SPEF equal to the release files (own check; its configuration freezes nothing) | `signoff_partition`, `cluster_unchanged` |
-| setup at SS, partition | 0 ps or more | +1.9 ps | +2.9 ps | `signoff_partition` |
-| hold at FF, partition | 0 ps or more | +9.7 ps | +9.7 ps | `signoff_partition` |
-| setup at SS, top (partitions by their views) | 0 ps or more | +9.2 ps | +9.2 ps | `signoff_cluster` |
-| hold at FF, top | 0 ps or more | +6.7 ps | +6.7 ps | `signoff_cluster` |
-| slew | 0.32 ns | met at every pin of both levels | met at every pin of both levels | `signoff_partition`, `signoff_cluster` |
-| timing views by corner | each corner's own delays, written one corner a session | partition 1,932 arcs, top 6,276; fast over slow 0.49 to 0.59 (make-signoff-5's build) | the same figures on the ECO's views | `partition_view_corners`, `cluster_view_corners` |
-| flat timing, both levels | met at SS and FF in both modes | met | met in both modes at SS and FF | `flat_timing` |
-| core clock skew, flat | 100 ps | 64.7 ps at SS, 57.2 ps at FF | 64.7 ps at SS, 57.2 ps at FF | `flat_skew` |
-| top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -4.4 ps at SS, -2.5 ps at FF | -4.5 ps at SS, -2.5 ps at FF | `flat_skew` |
-| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.13% VDD, 2.17% VSS (estimate) | 2.13% VDD, 2.17% VSS (estimate) | `flat_ir` |
-| hot spots | no 20 x 20 um bin over twice the mean | no bin over, worst 1.90 (estimate) | no bin over, worst 1.90 in a partition (estimate) | `hot_spots` |
-| static drop, top alone | 2.1% (the limit's share) | 1.68% VDD, 1.80% VSS (estimate) | 1.68% VDD, 1.80% VSS (estimate) | `signoff_cluster` |
-| static drop, partition alone | 0.3% (the limit's share) | 0.15% VDD, 0.24% VSS (estimate) | 0.15% VDD, 0.25% VSS (estimate) | `signoff_partition` |
-| power at the virus workload | (reported) | partition 37.13 mW, cluster 252.17 mW (estimate) | partition 37.15 mW, cluster 252.26 mW (estimate) | `signoff_partition`, `signoff_cluster` |
-| port throughput | 200 Mpps | 200.0 Mpps | 200.0 Mpps | bench `+test=throughput` |
-| cluster throughput | 893 Mpps | 1000.0 Mpps | 1000.0 Mpps | bench `+test=throughput` |
-| mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | pass at both levels | both sign-off runs |
-| coverage | 90% of lines and branches | pass at both levels | pass at both levels | both sign-off runs |
-| partition cells | about 26,000 | 24,883 logic cells, 33,647 placed | 24,925 logic cells, 33,698 placed | `signoff_partition` |
-| top's own cells | about 13,000 | 15,455 logic cells at synthesis, 63,402 placed (9,378 um2) | unchanged | `signoff_cluster` |
-| partition outline | about 2:1, 48% utilization; die at most 20,400 um2 | 200.66 x 100.71 um (20,209 um2), 48.0% final | unchanged, 48.0% final | `partition_targets` |
-| top outline | about 1.2:1, channels at most 12 um; die at most 168,000 um2 | 449.33 x 370.17 um (166,330 um2, 1.21:1), channels at most 11.994 um | unchanged | `cluster_targets` |
-| SLVT share | at most 35% per level | partition 8.5%, top 12.7% | partition 8.5%, top 12.7% | `partition_targets`, `cluster_targets` |
-| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; shift through every chain (24 of 24, 164 of 164) | `partition_scan_shift`, `cluster_scan_shift` |
-| BIST on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | `bist_netlist`, `bist_cluster_netlist` |
-| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: the whole run and `--seed 2` and `3` pass, 626 of 1,710 windows in all | release run |
+| target | specification | release 1.0 | release 1.1 (ECO 1) | release 1.2 (in progress, trials) | step |
+|---|---|---|---|---|---|
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | PASS, 30 checks; `--release` PASS (30 checks) | not signed off; trial of layout I, the flow's (`--only timing,power`): 9 checks pass, the power goal open | `signoff_partition`, release run |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | PASS, 30 checks (frozen not applicable); `--release` PASS (30 checks) | not signed off; the top not yet laid out within timing | `signoff_cluster`, release run |
+| ECO cells added, removed, moved | goals: at most 70 added, 0 moved | - | 57 added, 6 removed, 0 moved, 0 resized | - | `signoff_partition` (frozen) |
+| ECO nets rerouted | goal: at most 250 | - | 209 | - | `signoff_partition` (frozen) |
+| frozen items of the ECO | pins, pin order, outline, clock tree (partition); the top's layout as released | - | partition: all hold, new flops' clocks excepted; top: DEF, netlist and SPEF equal to the release files (own check; its configuration freezes nothing) | - | `signoff_partition`, `cluster_unchanged` |
+| setup at SS, partition | 0 ps or more | +1.9 ps | +2.9 ps | +13.5 ps (layout I, trial) | `signoff_partition` |
+| hold at FF, partition | 0 ps or more | +9.7 ps | +9.7 ps | +4.2 ps (layout I, trial) | `signoff_partition` |
+| setup at SS, top (partitions by their views) | 0 ps or more | +9.2 ps | +9.2 ps | flow only, with layout I's views: -23.7 ps (`hdr3_valid`), open | `signoff_cluster` |
+| hold at FF, top | 0 ps or more | +6.7 ps | +6.7 ps | flow only: +4.5 ps | `signoff_cluster` |
+| slew | 0.32 ns | met at every pin of both levels | met at every pin of both levels | partition met at every pin (layout I, trial); top not run | `signoff_partition`, `signoff_cluster` |
+| timing views by corner | each corner's own delays, written one corner a session | partition 1,932 arcs, top 6,276; fast over slow 0.49 to 0.59 (make-signoff-5's build) | the same figures on the ECO's views | not run | `partition_view_corners`, `cluster_view_corners` |
+| flat timing, both levels | met at SS and FF in both modes | met | met in both modes at SS and FF | not run | `flat_timing` |
+| core clock skew, flat | 100 ps | 64.7 ps at SS, 57.2 ps at FF | 64.7 ps at SS, 57.2 ps at FF | 62.7 ps at SS (a trial top with layout E's views) | `flat_skew` |
+| top's mean clock arrival, flat | within 5 ps of the flat mean (the plan's) | -4.4 ps at SS, -2.5 ps at FF | -4.5 ps at SS, -2.5 ps at FF | -4.5 ps at SS (the same trial) | `flat_skew` |
+| static IR drop, flat | 3% per rail at 1.25 times the virus power | 2.13% VDD, 2.17% VSS (estimate) | 2.13% VDD, 2.17% VSS (estimate) | not run | `flat_ir` |
+| hot spots | no 20 x 20 um bin over twice the mean | no bin over, worst 1.90 (estimate) | no bin over, worst 1.90 in a partition (estimate) | worst 2.14 in a partition, 4 bins over (layout F with release 1.1's top; estimate), open | `hot_spots` |
+| static drop, top alone | 2.1% (the limit's share) | 1.68% VDD, 1.80% VSS (estimate) | 1.68% VDD, 1.80% VSS (estimate) | not run | `signoff_cluster` |
+| static drop, partition alone | 0.3% (the limit's share) | 0.15% VDD, 0.24% VSS (estimate) | 0.15% VDD, 0.25% VSS (estimate) | not run | `signoff_partition` |
+| power at the virus workload | (reported) | partition 37.13 mW, cluster 252.17 mW (estimate) | partition 37.15 mW, cluster 252.26 mW (estimate) | partition 36.34 mW (layout I, estimate) | `signoff_partition`, `signoff_cluster` |
+| standard-cell power, partition (power less the SRAMs') | at most 8.783 mW in release 1.2 (release 1.1 less 10%) | - | 9.759 mW (estimate) | 8.959 mW, 8.2% under (layout I, the flow's); best 8.880 mW, 9.0% under (layout E); goal open (estimate) | `partition_power_classes` |
+| port throughput | 200 Mpps | 200.0 Mpps | 200.0 Mpps | release 1.1's function | bench `+test=throughput` |
+| cluster throughput | 893 Mpps | 1000.0 Mpps | 1000.0 Mpps | release 1.1's function | bench `+test=throughput` |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | pass at both levels | release 1.1's bench | both sign-off runs |
+| coverage | 90% of lines and branches | pass at both levels | pass at both levels | release 1.1's bench | both sign-off runs |
+| partition cells | about 26,000 | 24,883 logic cells, 33,647 placed | 24,925 logic cells, 33,698 placed | 24,954 logic cells at synthesis, 319 spares in 29 groups, 0.95% (layout I) | `signoff_partition` |
+| top's own cells | about 13,000 | 15,455 logic cells at synthesis, 63,402 placed (9,378 um2) | unchanged | not laid out within timing yet | `signoff_cluster` |
+| partition outline | about 2:1, 48% utilization; die at most 20,400 um2 | 200.66 x 100.71 um (20,209 um2), 48.0% final | unchanged, 48.0% final | unchanged | `partition_targets` |
+| top outline | about 1.2:1, channels at most 12 um; die at most 168,000 um2 | 449.33 x 370.17 um (166,330 um2, 1.21:1), channels at most 11.994 um | unchanged | unchanged | `cluster_targets` |
+| SLVT share | at most 35% per level | partition 8.5%, top 12.7% | partition 8.5%, top 12.7% | not run | `partition_targets`, `cluster_targets` |
+| scan chains | at most 400 flops, one domain | partition 24 chains of at most 284; shift through every chain (24 of 24, 164 of 164) | partition chains of at most 296; shift through every chain (24 of 24, 164 of 164) | partition: shift through all 24 chains of layout I with its 29 spare flops; top not run | `partition_scan_shift`, `cluster_scan_shift` |
+| BIST on the final netlists | shown | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | partition healthy and 11 faults; cluster healthy and four faulty SRAMs | not run | `bist_netlist`, `bist_cluster_netlist` |
+| DRC windows (sampled by the deck) | - | 47 of 231 (partition), 342 of 1,710 (top) | partition: the whole run and `--seed 2` and `3` pass, 104 of 231 windows in all; top: the whole run and `--seed 2` and `3` pass, 626 of 1,710 windows in all | not run | release run |
 
 ## What is closed and what is open
 
@@ -57,6 +58,7 @@ Open:
 - the top's global route ends three tracks over, which the detailed route closes with no marker (DR-2);
 - the worst hot-spot bin lies about 5% under its limit (DR-27);
 - mutant survivors that no bench run can reach, each listed with its answer below.
+- release 1.2: the power goal (8.959 mW on the flow's layout against 8.783, in `signoff/pending`), the top's timing with spare groups, the hot-spot ratio of the fresh layouts (design review P-2), the top's own power against release 1.1's, and the release run (design review P-1 to P-5, `runs/power-2.rst`).
 
 Mutants that the sign-off's draw has shown surviving, and how each is answered (none of them lies in the ECO's logic, whose hand-made mutants the bench catches):
 
