@@ -95,6 +95,6 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 ## Tests and builds
 
-CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `3ed7ede` with an empty HOME it gave 28 passed, 0 failed in 18 minutes on 4 threads, after make-signoff-7 and make-signoff-8.
+CI runs `bash .ci/run`, which calls `make ci` (`scripts/ci.sh`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of ECO 1 (on the patched copy of the sources), the project's own function tests and their bad inputs, the partition's flow through placement with equivalence of its placed netlist, the scan shift test, the floorplan and target checks with their bad cases, and `signoff run --early` at both levels and on the ECO's synthesized partition. It prints one line per step and ends with `N passed, N failed`; on a clean clone of `e1fcdbe` with an empty HOME it gave 31 passed, 0 failed in 16 minutes on 4 threads; the power variant's placement of the partition and its spare check, with that check's bad copies, are among its steps.
 
 `make signoff` (`scripts/signoff.sh`) builds both levels of release 1.0 to GDS with their hand-off views, applies the ECO's patches (`eco/state_limit/`) to a copy of the sources in `build/eco/state_limit/src`, makes the ECO on the routed partition (`make eco-handoff`: synthesis of the patched RTL, the chains of the release layout, the target netlist, the ECO stage `flow/eco/eco.tcl`, GDS, views and latency report), runs the sign-off command on the ECO's configurations (`signoff/prs_partition_state_limit.toml`, `signoff/prs_cluster_state_limit.toml`), and then the project's own checks on the ECO layouts: floorplan and targets, the top's layout against its release files, scan shift, BIST on the final netlists, the four-state run, flat timing and skew, the flat drop and its check against the top's sign-off model, hot spots, the IR maps, the virus workload, and the check that each level's fast, typical and slow views hold their own corner's delays, with its bad case. `make signoff RELEASE=1.0` runs release 1.0's sign-off and checks on its own layouts instead. `make handoff LEVEL=prs_partition` (or `prs_cluster`) collects release 1.0's files of a level in `build/handoff/`, and `make eco-handoff` release 1.1's in `build/handoff/state_limit/`. `doc/integration.rst` is the chip team's guide to the hand-off.
