@@ -54,7 +54,7 @@ A finding is closed when the test or run named for it exists and passes. Bench r
    * - DR-7
      - With no asynchronous reset anywhere, the synchronizer samples ``core_rst_n`` as data. At power-up with no clock ``hdrN_ready``, ``cfg_in_ready`` and ``vec_valid`` are X, and in mid-traffic ``hdr_ready`` stays high for three edges after the fall, losing 18 windows.
      - major
-     - Each reset synchronizer asserts asynchronously and releases on the second edge. Its two flops are the only ones with an asynchronous reset and outside the chains, and test mode bypasses them. Its output gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports.
+     - Each reset synchronizer asserts asynchronously and releases on the second or third edge after the input rises (the second when the input rises at least a recovery time before an edge). Its two flops are the only ones with an asynchronous reset and outside the chains, and test mode bypasses them. Its output gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports.
      - ``scripts/run_fourstate.sh`` (``core_rst_n`` low with the clock stopped, at power-up and again with a reply held, and those four outputs are 0). Bench run ``test=core_reset`` with the reset 0.3 ns after an edge while every port offers a window, no transfer after the fall, and in test mode ``cfg_in_ready`` following ``core_rst_n`` with no clock edge.
      - closed
    * - DR-8

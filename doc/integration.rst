@@ -301,7 +301,7 @@ An input budget is the delay outside the cluster from the reference edge to the 
 Resets
 ------
 
-Each reset acts on its own domain alone and goes through a synchronizer of two flops, which asserts at once and releases on the second rising edge of its clock after the pin rises. Both synchronizers stand in the vertical channel. The bus reset's is at the middle of the die, and the core reset's, with its test-mode bypass gate, is at y = 234 um, midway between ``hdr0_ready`` and ``hdr5_ready``, so that ``core_rst_n`` reaches both ends of the west ready ports through the gate over about the same length. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
+Each reset acts on its own domain alone and goes through a synchronizer of two flops, which asserts at once and releases on the second or third rising edge of its clock after the pin rises (the second when the pin rises at least a recovery time before an edge). Both synchronizers stand in the vertical channel. The bus reset's is at the middle of the die, and the core reset's, with its test-mode bypass gate, is at y = 234 um, midway between ``hdr0_ready`` and ``hdr5_ready``, so that ``core_rst_n`` reaches both ends of the west ready ports through the gate over about the same length. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly. "Resets" of the interface specification gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +311,10 @@ Each reset acts on its own domain alone and goes through a synchronizer of two f
      - after the release
    * - ``core_rst_n``
      - ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0 from the moment the pin falls, even with the clock stopped. Contexts, queues, vectors, configuration packets and partition registers are cleared, and the table contents become undefined. The passing bus keeps running.
-     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 10 in make-signoff-3 prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
+     - ``cfg_in_ready`` rises with the synchronizer's release, and the first request word is taken at the third or fourth rising edge of ``core_clk`` after the pin rises (bench run ``test=core_reset`` in the sign-off of run top-route-4, run 10 in make-signoff-3, a simulation without delays, prints "first request word taken at edge 3"). The configuration unit drops words until the next ``cfg_in_first``. Windows are accepted only after software has rewritten the tables and set ``enable``.
    * - ``bus_rst_n``
-     - The two passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after the pin falls. The core domain keeps parsing.
-     - The word on ``pass_in`` at the third rising edge of ``bus_clk`` after the pin rises is the first that is passed on, and it appears on ``pass_out`` after the fourth.
+     - The two passing stages are cleared, and ``pass_out`` is zero from the second rising edge of ``bus_clk`` after the pin falls. The core domain keeps parsing.
+     - The word on ``pass_in`` at the third or fourth rising edge of ``bus_clk`` after the pin rises is the first that is passed on, and it appears on ``pass_out`` after the next edge.
 
 Passing bus
 -----------
@@ -333,7 +333,7 @@ Memory BIST
 
 Each partition marches its four SRAMs on a BIST start command (opcode 5) to that partition. The reply comes when the command is accepted. The partition clears ``enable``, stops accepting windows, parses the windows that it holds, and then runs the march given in "BIST" of the interface specification. Software polls register ``BIST`` (0x02) until ``done`` is set and then reads ``fail`` and, on a fail, the failing SRAM and address. During the BIST, table accesses, register writes and a second start to that partition get ``BUSY``. At the end the tables hold zeros and ``enable`` is 0, so software reloads the tables before it sets ``enable``.
 
-The march takes 8,704 cycles after the drain ("Memory BIST" in the plan). The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 10 in make-signoff-3 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
+On an idle partition ``done`` is set 8,710 cycles after the edge that takes the BIST start request: the march takes 8,704 cycles ("Memory BIST" in the plan) and starts six cycles after that edge. The bench run ``test=bist_traffic`` in the sign-off of run top-route-4, run 10 in make-signoff-3 saw ``done`` 8,774 to 8,818 cycles after the start command, during traffic, with its polling.
 
 The BIST also runs on the final netlists, at the cluster level and through configuration packets as software would send them::
 

@@ -268,7 +268,7 @@ A next-state field has 11 bits:
 
 For the IPv4 header length the entry has ``length_from_field`` = 1, ``length_value`` = 0, ``length_high`` = 0 and ``length_scale`` = 2, so IHL = 5 gives 20 bytes. For TCP it is byte 12, high nibble, scale 2.
 
-Action word: ``EXTRACTIONS_PER_STATE`` commands of 12 bits, command ``i`` in bits ``12*i+11:12*i``, and zeros above. A command holds ``offset`` (bits 5:0), the byte offset of a 16-bit field from the header start, and ``slot`` (bits 11:6). A command whose ``slot`` is 48 or more is unused. The word has room for five commands.
+Action word: five commands of 12 bits (``EXTRACTIONS_PER_STATE`` = 5), command ``i`` in bits ``12*i+11:12*i``, and bits 63:60 zero. A command holds ``offset`` (bits 5:0), the byte offset of a 16-bit field from the header start, and ``slot`` (bits 11:6). A command whose ``slot`` is 48 or more is unused.
 
 Parsing
 -------
@@ -417,7 +417,7 @@ Every request packet gets exactly one reply packet, and replies come in request 
      - ``REGISTER``
      - an unknown register, or a write to a read-only one
 
-Checks apply in the order of the table, and a failing packet changes nothing. A word with ``cfg_in_first`` inside a packet ends the packet that was open, which gets a ``LENGTH`` reply, and starts a new one. Words outside a packet are dropped. The unit takes one packet at a time, so ``cfg_in_ready`` is low from the last word of a packet until its reply has been sent.
+Checks apply in the order of the table, and a failing packet changes nothing. A word with ``cfg_in_first`` inside a packet ends the packet that was open, which gets a ``LENGTH`` reply whatever its header holds, and starts a new one. Words outside a packet are dropped. The unit takes one packet at a time, so ``cfg_in_ready`` is low from the last word of a packet until its reply has been sent.
 
 A table write or read takes both SRAMs of one bank at one clock edge. Its reply leaves after that edge, so any state read issued after the reply sees the new entry. A state read issued before it sees the old entry. A packet in flight can therefore see old entries for its earlier states and new ones for its later states, but never half of an entry.
 
@@ -455,7 +455,7 @@ Partition registers
    * - 0x03
      - ``IDLE``
      - read
-     - 0: the window queue, both contexts and the vector output are empty
+     - 0: the input register, the window queue, both contexts and the partition's vector output are empty (vectors may still wait in the top)
      - 1
    * - 0x04
      - ``LIMIT``
@@ -463,7 +463,7 @@ Partition registers
      - 3:0: index of the last state that a packet may use
      - 15
 
-Reserved bits read as zero and are ignored on a write. Addresses 0x05 to 0xFF are unused: a read or write there gets ``REGISTER``.
+A register write takes effect before its reply is offered. Reserved bits read as zero and are ignored on a write. Addresses 0x05 to 0xFF are unused: a read or write there gets ``REGISTER``.
 
 ``enable`` resets to 0, because the tables hold nothing valid after power-up or a core reset. While it is 0 the partition accepts no window and starts no packet from an empty queue, but every window that it has accepted is still parsed and its vector sent. Clearing ``enable`` during traffic therefore drains the partition.
 
@@ -486,16 +486,18 @@ A BIST start command clears ``enable`` and sets ``busy``. The partition accepts 
 
 The last element finds a decoder gate that holds the previous word line, because each pair of addresses that differ in one bit is accessed back to back. The first read whose word differs from the expected one sets ``fail`` and records its address and SRAM (0 transition bank 0, 1 action bank 0, 2 transition bank 1, 3 action bank 1, the lowest if several differ). A BIST start clears ``done``, ``fail`` and the recorded SRAM and address. At the end ``done`` is set, ``busy`` cleared, and the tables hold zeros. ``enable`` stays 0 until software has written the tables and sets it.
 
+On an idle partition ``done`` is set 8,710 cycles after the edge that takes the BIST start request.
+
 From the BIST start to the end of the march, table reads and writes, register writes and a second BIST start to that partition get ``BUSY`` and change nothing. Register reads are served. The reply to a BIST start is sent when the command is accepted, not at its end, so software polls ``BIST``.
 
 Resets
 ------
 
-``core_rst_n`` and ``bus_rst_n`` are asynchronous. Each goes through its own synchronizer, which asserts at once and releases on the second rising edge of its clock after the input rises. Each reset acts on its own domain alone.
+``core_rst_n`` and ``bus_rst_n`` are asynchronous. Each goes through its own synchronizer, which asserts at once and releases on the second or third rising edge of its clock after the input rises (the second when the input rises at least a recovery time before an edge). Each reset acts on its own domain alone.
 
 While the core reset is asserted, and from the moment ``core_rst_n`` falls, even with the clock stopped, ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` are 0, so no transfer is offered or accepted. A core reset clears every context, queue, vector, assembly register and configuration packet in progress, and sets every partition register to its reset value. It leaves the contents of the tables undefined, so software rewrites every table before it sets ``enable`` again. After the reset ends, the configuration unit drops words until the next ``cfg_in_first``, and its first reply carries ``cfg_out_first``. ``cfg_in_ready`` is high from the first edge after the release. The passing bus keeps running through a core reset.
 
-While the bus reset is asserted the passing stages are cleared, and ``pass_out`` is zero from the first rising edge of ``bus_clk`` after ``bus_rst_n`` falls. The core domain keeps parsing through a bus reset.
+While the bus reset is asserted the passing stages are cleared, and ``pass_out`` is zero from the second rising edge of ``bus_clk`` after ``bus_rst_n`` falls. The core domain keeps parsing through a bus reset.
 
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and the reset ports drive the resets directly, so the tester controls them.
 
@@ -524,6 +526,8 @@ Meeting on one resource
      - ``BUSY`` reply, ``LIMIT`` keeps its value
    * - ``LIMIT`` write while packets are in flight
      - each packet ends by one value that the register held while the packet was in the partition, as given under the partition registers
+   * - ``START`` write while packets are in flight
+     - each packet starts at a value that the register held between the acceptance of its window and the transfer of its vector, and a window accepted after the reply starts at the new value
    * - two contexts finishing
      - can't happen in one cycle, because contexts issue on alternate cycles. Vectors leave in window order
    * - six partitions offering complete vectors in one cycle

@@ -68,7 +68,7 @@ Partition:
      - 7,070
      - 26,000
 
-The extractor lanes set most of the area. Each lane costs about 1,350 cells in ``prs_extractor`` and about 750 more in the selects of ``prs_header_vector``, about 2,100 cells in all. We plan four lanes and accept three to six after trial synthesis. Note that the 64-bit action word holds five commands, so six lanes would need a wider action SRAM.
+The extractor lanes set most of the area. Each lane costs about 1,350 cells in ``prs_extractor`` and about 750 more in the selects of ``prs_header_vector``, about 2,100 cells in all. We plan four lanes and accept three to six after trial synthesis. Note that the 64-bit action word holds five commands, so six lanes would need a wider action SRAM. Five lanes were built (``EXTRACTIONS_PER_STATE`` = 5, the count nearest 26,000 cells at the first synthesis).
 
 Top:
 
@@ -172,7 +172,7 @@ The ``enable`` bit resets to 0, because the tables hold nothing valid after powe
 Memory BIST
 ~~~~~~~~~~~
 
-``prs_mbist`` marches the four SRAMs of its partition in parallel. A BIST start clears ``enable``, lets the partition drain, and then runs the march given in "BIST" of the interface specification. It takes 10 x 256 operations for the first six elements and 8 x 256 x 3 for the last, 8,704 cycles in all, about 8.7 us at 1.0 GHz after the drain. While a BIST is pending or running, table accesses, register writes and a second start get ``BUSY``, and status reads are served.
+``prs_mbist`` marches the four SRAMs of its partition in parallel. A BIST start clears ``enable``, lets the partition drain, and then runs the march given in "BIST" of the interface specification. It takes 10 x 256 operations for the first six elements and 8 x 256 x 3 for the last, 8,704 cycles in all, about 8.7 us at 1.0 GHz after the drain. On an idle partition the march starts six cycles after the edge that takes the BIST start request, so ``done`` is set 8,710 cycles after that edge. While a BIST is pending or running, table accesses, register writes and a second start get ``BUSY``, and status reads are served.
 
 The last element of the march accesses each pair of addresses that differ in one bit back to back. An open transistor in a decoder gate leaves its output floating, so the word line of the previous access stays on. Such parts passed a plain ascending address test and failed a test that alternated addresses, and the floating node held its level for seconds, so the fault acts as a memory of the last address at any clock rate (the report on CMOS stuck-open faults in ROM decoders, sections II and III). A march with only ascending and descending passes would miss it.
 
@@ -258,7 +258,7 @@ The flat skew check also reports the top's mean arrival against the flat mean, a
 
 The SRAM clock pins hang on the register tree that drives their inputs, not on a separate macro tree, to keep the hold repair at the SRAM pins small.
 
-Each reset goes through a ``prs_reset_sync`` of its own, which asserts at once and releases on the second edge. Both stand in the middle of the vertical channel at mid-height. The core reset's second stage launches a one-cycle path to a gate at every handshake port and partition pin, and at the middle of the die the farthest gate lies 340 um away, against 520 um under the ``core_rst_n`` pin, where the ready ports missed by 43 ps. The synchronized core reset drives the top's logic and the six partitions' ``core_rst_n``, which they use as a synchronous reset. It also gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports, so no transfer happens from the moment ``core_rst_n`` falls, even with the clock stopped. What each reset does is stated in "Resets" of the interface specification.
+Each reset goes through a ``prs_reset_sync`` of its own, which asserts at once and releases on the second or third edge after the input rises (the second when the input rises at least a recovery time before an edge). Both stand in the middle of the vertical channel at mid-height. The core reset's second stage launches a one-cycle path to a gate at every handshake port and partition pin, and at the middle of the die the farthest gate lies 340 um away, against 520 um under the ``core_rst_n`` pin, where the ready ports missed by 43 ps. The synchronized core reset drives the top's logic and the six partitions' ``core_rst_n``, which they use as a synchronous reset. It also gates ``hdrN_ready``, ``cfg_in_ready``, ``vec_valid`` and ``cfg_out_valid`` at the ports, so no transfer happens from the moment ``core_rst_n`` falls, even with the clock stopped. What each reset does is stated in "Resets" of the interface specification.
 
 Floorplan
 ---------
